@@ -1,0 +1,60 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases
+through it: area and pins against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Each finding below was shown with a failing case, and the plan
+was fixed. A second set of cases (S1 to S5) came from a later reading of
+the plan and the requirements. Severity H means the block would fail a
+requirement or could not be built as planned, M that it fails at an edge
+or costs a large margin. Test names are the testbench runs
+(``+test=NAME``) and the model's checks.
+
+========  ==============================================  ====  ==============================================  =================================================
+id        failing case                                    sev   fix                                             covered by
+========  ==============================================  ====  ==============================================  =================================================
+R1        With one kept row in flip-flops, keeps at       H     Two rows in flip-flops, a full row waiting for  ``model/nms_schedule.py`` (review pattern and
+          decisions 11 to 16 fill a row while candidate         an idle macro cycle and the partial row. A      random patterns, asserts at most two rows);
+          13 reads the macros, and no idle macro cycle          third row is never needed, and the RTL and the  the RTL assertion in NMS; ``cases``
+          is left to write it.                                  model assert it.                                (kept256); ``workload`` rate figure
+R2        ``npu_ready`` rose when the decoder read the    H     ``npu_ready`` rises, and staging becomes        ``errors`` (zero survivors), ``config``,
+          last record: a frame with no survivors hung,          active, only after the summary has entered the  ``cases`` (zero_survivors, kept256)
+          and a new configuration reached the last              egress FIFO. An empty frame still ends with a
+          candidates of the old frame.                          summary.
+R3        An update while idle waited behind the closed   M     A pending ring request opens the root gate.     ``config`` (update while idle, then a frame
+          root gate for the next frame's first beat.                                                            whose first beat needs the new thresholds)
+R4        The root gate's enable straight from            H     The input register has its own leaf gate near   ``resets`` and ``config`` (first beat after a
+          ``npu_valid`` missed the 270 ps budget by 64          the west pins, tapped ahead of the root gate;   long idle gap); placed timing of the leaf
+          to 160 ps.                                            the root gate takes the registered valid.       gate's enable in runs/
+R5        Two compare-exchange stages a cycle need about  H     Sorter at one stage a cycle (ten stages); the   placed timing in runs/; SLVT share script
+          600 to 840 ps against 460 to 500.                     merge loop spreads five stages over four
+                                                                cycles with SLVT there.
+R6        A closed gate passes no reset edge: a reset     H     Each domain's reset is in every gate enable of  ``resets``; four-state reset simulation
+          while idle left ``npu_ready`` high and                that domain.                                    (``signoff/reset_check``)
+          ``det_valid`` random.
+R7        A toggle handshake read a ring reset after an   H     Four-phase level handshake. A ring reset alone  ``resets`` (after odd and even numbers of
+          odd number of updates as a new request and            never changes the active copy; a core reset     updates, and during a transfer)
+          loaded defaults.                                      alone completes a pending transfer.
+R8        A synchronizer on ``ring_rst_n`` lost the bits  M     ``ring_rst_n`` is a synchronous input with the  ``resets`` (ring command on the first edge after
+          shifted in the first cycles after reset.              ring's budget.                                  ``ring_rst_n`` rises)
+R9        With every macro in its own x range the rows    H     North and south rows overlap in x, and          floorplan picture and channel sums in runs/;
+          need 480 to 500 um against a 376 um core.             channels are sized from pin counts.             ``flow/check_targets.py`` in CI
+R10       At W = 4 the 4-cycle loop makes top-k about     M     The loop depth and interleave follow W if W is  ``workload`` (top-k goal at the W that is set)
+          10,340 cycles against 10,000.                         lowered.
+S1        After a copy while idle ``req`` falls, the      H     ``ack`` is in the root gate's enable, so the    ``config`` (two updates while idle, and an
+          root gate closes with ``ack`` high, and a             clock runs until the handshake is idle.         update after a ring reset, with no frame
+          second update is refused or lost.                                                                     between)
+S2        After a core reset in mid-frame the writer      H     The first record of every frame has ``first``   ``resets`` (core reset during output and during
+          joins two frames' records, and the NPU's              set. Beats without ``npu_sof`` are discarded    ingress)
+          remaining beats start a frame at the wrong            while no frame is open.
+          position.
+S3        After a reset with ``npu_valid`` low the root   H     ``npu_ready`` low keeps the root gate open,     ``resets`` (``npu_ready`` rises with
+          gate closes before ``npu_ready`` can rise.            and ``npu_ready`` itself is on the free clock.  ``npu_valid`` held low)
+S4        Nothing formed ``t/(1+t)`` from the IoU         H     The register holds t, and decode derives        ``cases`` and ``random`` (iou_thr 0x80: two
+          threshold, so a register read as the scale            ``c = t/(1+t)`` in Q0.16 by a serial divider    equal boxes give one detection)
+          kept even identical boxes.                            at the start of each frame's decode.
+S5        Beat 0 was compared with the old thresholds,    M     A register stage on the root-gated clock sits   ``cases`` (first_beat), ``config``
+          because the active copy loads on the same             between the input register and the
+          edge that compares it.                                comparators, so the active copy loads first.
+========  ==============================================  ====  ==============================================  =================================================

@@ -1,0 +1,258 @@
+detpost implementation plan
+===========================
+
+``detpost`` turns the dense anchor outputs of an NPU detection head into
+final boxes. It keeps the anchors whose class logits pass per-class
+thresholds, sorts the survivors by logit, keeps the top K, decodes their
+scores and boxes, and runs greedy class-aware non-maximum suppression.
+The SoC has two of them, one behind each NPU cluster, and each serves
+four cameras at 30 fps. It is one flat ASAP7 block at 1.485 GHz with
+about 85,000 cells and 14 SRAM macros.
+
+The ports, formats and register map are in ``interface.rst``, the units
+and their signals in ``microarchitecture.rst``. This note derives the
+sizes and margins and fixes the floorplan, clocks and power.
+
+Data flow
+---------
+
+One frame is in the block at a time, in three phases.
+
+#. Ingress. Four anchors arrive a cycle with no back-pressure. Each
+   anchor gives at most one survivor, which is written as a 64-bit record
+   to the record store while its 20-bit key goes to the sorter. The first
+   4,096 survivors are kept.
+#. Top-k. The sorter orders each group of 16 keys and writes it as one
+   row of run buffer A. The merge network then folds the sorted runs
+   between buffers A and B until one run of the top K keys remains.
+#. Decode and NMS. The decoder reads the top-K keys in order, fetches
+   each record and decodes one candidate a cycle. NMS compares each
+   candidate with the boxes kept so far and keeps or suppresses it. A
+   summary record ends the frame.
+
+Memories
+--------
+
+=============  =================  =====  =====================================  ==========
+store          macro              count  organisation                           size (um)
+=============  =================  =====  =====================================  ==========
+record store   fakeram7_256x256   4      4 records a row, bank = pointer[11:10]  33.25 x 84
+run buffer A   fakeram_256x128    4      16 keys of 20 bits a row               16.72 x 84
+run buffer B   fakeram_256x128    4      16 keys of 20 bits a row               16.72 x 84
+kept store     fakeram7_64x256    2      4 boxes of 128 bits a row              33.25 x 46.8
+=============  =================  =====  =====================================  ==========
+
+Every macro is single-port and sits behind a wrapper. Writes and reads of
+one macro never meet, because the record store is written only in
+ingress and read only in decode, a merge pass reads one run buffer and
+writes the other, and the kept store is written only in a cycle in which
+the NMS bank does not read it. The Liberty views of the macros are
+typical-only abstracts, so every figure that rests on them is an
+estimate.
+
+Throughput
+----------
+
+Ingress
+~~~~~~~
+
+At four anchors a cycle a 2 MP frame (grids 240 x 135, 120 x 68 and
+60 x 34, 127,800 anchors) takes 31,950 cycles and an 8 MP frame (grids
+480 x 270, 240 x 135 and 120 x 68, 510,480 anchors) takes 127,620. The
+second differs from the 510,300 anchors of an area count because the
+level-2 grid rounds 67.5 rows up to 68. With four cameras at 30 fps a
+block has a frame slot of 12.4 M cycles, so a 2 MP frame keeps it busy
+for under 1% of the time.
+
+Top-k
+~~~~~
+
+The top-k time times W must stay within 40,000, which is 2,500 cycles
+at W = 16, counted from the edge that accepts the last beat to the first
+detection record. With 4,096 survivors and
+K = 1,024 the merge needs eight passes.
+
+=======  ===========  =====================  ============
+pass     runs after   pairs in the pass      cycles
+=======  ===========  =====================  ============
+1        128 of 32    128                    256
+2        64 of 64     64                     256
+3        32 of 128    32                     256
+4        16 of 256    16                     256
+5        8 of 512     8                      256
+6        4 of 1,024   4                      256
+7        2 of 1,024   2 (loop bound)         4 x 65 = 260
+8        1 of 1,024   1 (loop bound)         4 x 65 = 260
+=======  ===========  =====================  ============
+
+A pass with four or more pairs reads one row a cycle, because a pair's
+first block goes straight into its feedback register and its last
+feedback is written in the slot of the next pair's first block. A pass
+with fewer pairs is bound by the 4-cycle loop: a cut run of 1,024 keys
+needs 64 output rows plus the first block. Fill and drain add about 10
+cycles a pass, which gives about 2,140 cycles. The sorter's last group
+(10 stages), the decoder (about 12 stages), the NMS decision (up to 10
+cycles) and the egress registers add about 35, so the top-k figure is
+about 2,175 against 2,500, a margin of 13%. The measured figure is in
+the README.
+
+NMS
+~~~
+
+A candidate takes ``max(1, ceil(kept/4))`` cycles in the main bank of
+four IoU units, one kept-store row a cycle. With at most 256 kept boxes a
+frame needs at most about ``64 x 1,024`` cycles in the worst case, still
+under 1% of the frame slot.
+
+Timing budget
+-------------
+
+The clock is 673 ps at SS (0.63 V, 100 C) with 5% OCV.
+
+======================================  ========
+item                                    ps
+======================================  ========
+period                                  673
+setup uncertainty                       20
+clock to output (SDFHx1, SS)            85
+setup of the capturing flop             25
+5% OCV on about 600 ps of path          30
+skew in the gated tree                  30
+logic left for one stage                about 480
+======================================  ========
+
+One 21-bit compare-exchange takes 300 to 420 ps in LVT, so the sorter
+has one compare-exchange stage a register stage (ten stages). The merge
+loop holds five compare-exchange stages and the block select in four
+register stages, about 1.25 stages a cycle, and is the one place where
+SLVT cells are planned. Products of 16 x 16 bits and wider (IoU, areas,
+scaled areas) take two stages. SRAM reads (218 ps clock to output at
+the slow corner) are registered before any logic. SLVT is held to 28% of
+the cells.
+
+Ports take their budgets from the mean clock arrival at the port
+registers: 270 ps for the NPU ingress, 340 ps for the detection output,
+5 ns for the ring. The input register sits beside the west pins on its
+own leaf gate, which is tapped ahead of the root gate and enabled
+directly by the accepting condition, so the first beat after a long idle
+gap is captured without waiting for the root gate.
+
+Clocks and gating
+-----------------
+
+``core_clk`` and ``ring_clk`` are asynchronous. The block is idle about
+97% of the time at full load, and idle standard-cell power must be at
+most 15% of full-load standard-cell power, so the gate sits near the
+root.
+
+* The root gate, next to the clock entry on the south edge, drives
+  almost the whole core tree. Its enable holds a beat in the input
+  register, any frame phase, a non-empty egress FIFO, the synchronized
+  ring request, ``ack`` and ``npu_ready`` low. The last two keep the
+  clock until a copy from the ring has finished and until ``npu_ready``
+  has risen after a reset.
+* The leaf gate of the input register (about 390 flip-flops) is tapped
+  ahead of the root gate.
+* Unit gates below the root stop the sorter outside ingress, the merge
+  network outside top-k and decode, and the decoder and NMS outside
+  their phase. Every SRAM clock pin is on the root-gated tree.
+* Only the reset and request synchronizers, the acceptance flip-flops of
+  the ingress and the gates' enables stay on the free clock.
+* The ring has its own gate, open for a command, a ring reset or a
+  transfer.
+
+Every gate opens during its domain's reset and while ``scan_en`` is high.
+
+Resets
+------
+
+``core_rst_n`` enters the core through a two-flip-flop synchronizer, and
+every core flip-flop that needs a value after reset resets synchronously
+on the synchronized reset. Wide datapath registers qualified by a valid
+bit are not reset. ``ring_rst_n`` is a synchronous input of the ring
+interface with the ring's own budget, so the ring takes a command in the
+first cycle after its reset ends.
+
+Configuration transfer
+----------------------
+
+The ring's hold register crosses to ``core_clk`` by a four-phase level
+handshake. The ring raises ``req`` after an update and holds the hold
+register still until it sees ``ack``. The core copies the hold register
+into the staging copy when it sees the synchronized ``req`` high and
+``ack`` low, raises ``ack``, and lowers it once ``req`` has fallen. The
+copy is taken two or three core cycles after ``req`` rises, which is
+well inside one ring cycle, so a ring reset in the next ring cycle can
+no longer disturb it. The staging copy becomes active at a frame start.
+The IoU scale ``t/(1+t)`` is derived from the active ``iou_thr`` by a
+17-cycle serial divider at the start of decode.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle with its long edges north and south. With
+25,520 um\ :sup:`2` of macros and about 14,000 um\ :sup:`2` of cells at
+56% utilization the core is about 376 x 188 um. The outline is fixed at
+RTL freeze from the synthesized area, and the figures in the README come
+from that outline.
+
+Every signal pin of a macro is on its long side on M4, facing west in R0
+and east in MY. The macros stand in back-to-back pairs, and every pin
+edge faces a full-height channel of logic, sized from its pins.
+
+=========================  =====================================  =======
+row                        west to east                           width
+=========================  =====================================  =======
+north                      15 channel, record store pair, 30      290
+                           channel, record store pair, two 15
+                           channels, kept store pair, 15 channel
+south                      8 channel, four run-buffer pairs with  195
+                           15 channels between, 8 channel
+=========================  =====================================  =======
+
+The north row is 6 x 33.25 + 15 + 30 + 15 + 15 + 15 = 290 um and the south row 8 x 16.72 + 8 + 3 x 15 + 8 = 195 um,
+so both fit within 376 um, but not side by side, which is why the rows
+overlap in x. The macros are 84 um high, so the two rows leave a band of
+about 20 um between them.
+
+* North row, west to east: the record store (two pairs), then the kept
+  store pair.
+* South row, from the centre to the east: the eight run buffers in four
+  pairs, with A and B alternating so every channel sees both.
+* West column and the record store's west channel: ingress, next to the
+  388 NPU pins.
+* South-west, below the record store and west of the run buffers: the
+  sorter and the decoder.
+* The run-buffer channels and the band between the rows: the merge
+  network.
+* North-east, around and below the kept store: NMS. East column: egress,
+  next to the 131 output pins.
+* South edge centre: ``core_clk`` and the root gate.
+
+Signal routing uses M1 to M7. M8 and M9 carry the grid, and the block's
+supply pins are on the M9 straps for the top level to join.
+
+Power and IR drop
+-----------------
+
+SRAM power for IR is taken at one access a cycle: 4 mW a 256x256, 2.5 mW
+a 256x128 and 3 mW a 64x256 macro, 42 mW for all 14. Static IR drop must
+stay within 2% on each rail. The block's own share of the drop must
+leave room for the top level's, since the two add.
+
+Scan
+----
+
+Full scan with 16 chains: 15 on ``core_clk`` and 1 on ``ring_clk``,
+balanced by length and stitched by placement. The flow swaps the
+flip-flops and stitches the chains; the RTL declares the ports so every
+view agrees. Shift runs at 200 MHz. No chain ends on a synchronizer's
+first stage.
+
+Sizing parameter
+----------------
+
+``SORT_WIDTH`` (W) sets the width of the sorter, the merge network and
+the run-buffer row. The plan value is 16 and the accepted range 4 to 16.
+It is set once from the first synthesis to come nearest 85,000 cells;
+the count by unit is in the README.
