@@ -156,8 +156,8 @@ Score
 * ``score = r`` if ``x >= 0``, else ``32768 - r``. Format Q0.15.
 
 ``SIG[i] = round(32768 / (1 + exp(-i/16)))`` for *i* = 0 to 128. The score
-is within 1.5 LSB of the real sigmoid for ``|x| < 8`` and saturates at
-32,757 and 11 beyond.
+is within 2.1 LSB of the real sigmoid for ``|x| < 8`` (the worst case is
+near ``|x| = 1.1``) and saturates at 32,757 and 11 beyond.
 
 Width and height factors
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -169,7 +169,9 @@ For ``d`` = dw (width) or dh (height):
 * ``factor = RNE(16 EXP[j] + f (EXP[j+1] - EXP[j]), 4)``. Format Q4.12.
 
 ``EXP[j] = round(4096 exp(j/16 - 8))`` for *j* = 0 to 172. The factor is
-within 0.05% (relative) of ``exp(v/256)`` for ``-8 <= v/256 < 2.75``.
+within 0.05% of ``exp(v/256)`` plus 1 LSB for ``-8 <= v/256 < 2.75``. At
+the low end of the range the factor is only 1 or 2 LSB, so the relative
+error there is large.
 
 Corners
 ~~~~~~~
