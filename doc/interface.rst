@@ -353,9 +353,12 @@ Ring reset
 ~~~~~~~~~~
 
 ``ring_rst_n`` is synchronous to ``ring_clk`` and is driven with the
-ring's own timing budget. On each edge at which it is low, the chain and
-the hold register take their reset values, ``req`` and ``refused`` clear,
-and commands are ignored. On the first edge at which it is high again
+ring's own timing budget. On each edge at which it is low, the chain takes
+its reset value, ``req`` and ``refused`` clear, and commands are ignored.
+The hold register takes its reset value on those edges too, except on an
+edge at which ``req`` is still high: the core may be copying it then, so
+it resets one edge later. A one-cycle ring reset during a transfer
+therefore leaves the hold register as it was. On the first edge at which it is high again
 the ring takes a command. A ring reset alone never changes the staging
 or active copy: a request withdrawn before the core copied it is lost,
 and the core lowers ``ack`` when it sees ``req`` low.

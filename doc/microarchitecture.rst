@@ -71,7 +71,8 @@ POST and SUMMARY.
 * INGRESS to SORT on ``ingress_done`` (the last record row is written and
   the last keys are handed to the sorter).
 * SORT to MERGE on ``sort_done``; u_ctrl pulses ``merge_start`` with
-  ``n_keys`` and ``topk`` (K limited to 1,024).
+  ``n_keys`` and ``topk`` (K limited to 1,024). With no candidates
+  (K = 0 or no survivors) u_ctrl goes from SORT straight to SUMMARY.
 * MERGE to POST on ``merge_done``; u_ctrl pulses ``post_start`` with
   ``C = min(K, n_keys)``.
 * POST to SUMMARY on ``nms_done``; u_ctrl offers the summary to u_egress.
@@ -122,7 +123,10 @@ the runs of one buffer pairwise into the other. In pass *p* (from 1) run
 *j* holds the keys of original groups ``j 2^(p-1)`` and on, its length is
 ``min(K, keys in its range)`` and it starts at row ``j 2^(p-1)``. Merging
 runs ``2j`` and ``2j+1`` of pass *p* gives run *j* of pass *p+1*, written
-from the first run's start row. Four run pairs are interleaved round
+from the first run's start row. The next block of a pair is read from the
+run whose last fetched key is larger (a run not yet read counts as
+largest), so the choice uses only keys already read and stays outside the
+feedback loop. Four run pairs are interleaved round
 robin through one 32-key merger whose feedback loop takes four cycles. A
 pair's first block goes straight into its feedback register, and its
 last feedback is written out in the slot of the next pair's first block,
