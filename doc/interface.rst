@@ -99,7 +99,7 @@ Error cases
 case                condition                                     outcome
 ==================  ============================================  ====================================
 short frame         ``npu_eof`` before ``ceil(anchors/4)`` beats  frame ends there, flag ``short``
-long frame          beats after the last anchor, before eof       extra beats ignored, flag ``long``
+long frame          beats after the last anchor, eof included     extra beats ignored, flag ``long``
 sof inside a frame  ``npu_sof`` on a beat after the first         mark ignored, beat is data, flag ``sof``
 survivor overflow   more than 4,096 survivors                     later survivors counted and dropped
 ==================  ============================================  ====================================
