@@ -167,7 +167,13 @@ NMS
 u_nms takes candidates by valid/ready, compares each with the kept boxes
 in its main bank of four IoU units (one kept-store row a cycle, the two
 newest rows in flip-flops) and with the undecided older candidates in a
-hazard bank of six, and decides at most ten cycles after issue. Kept
+hazard bank, and decides at most ten cycles after issue. A row passes
+through read, compare, partial products and sum, so the decision comes
+L = 5 cycles after the candidate's last row is read, and the hazard bank
+needs L - 1 = 4 units. A one-row candidate is decided 5 cycles after
+issue. A 7-entry record queue takes every candidate as it issues and
+drops suppressed ones at its head, so the pipeline never stalls on
+``rec_ready`` mid-decision. Kept
 boxes are written to u_kept as ``{sarea, class, box}`` in 128-bit slots,
 box *b* in row ``b >> 2``, slot ``b & 3``. Ports: ``post_start``,
 candidate port, ``cand_end``, ``nms_stop``, kept store port ``ks_ce``,
