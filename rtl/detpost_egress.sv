@@ -90,9 +90,19 @@ module detpost_egress (
     end
   end
 
+  // det_last is a control output, so it resets and is low with the FIFO
+  // empty, unlike the data, which det_valid qualifies.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      det_last <= 1'b0;
+    end else if (output_free) begin
+      det_last <= ~empty & entries[read_ptr[1:0]][128];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (output_free) begin
-      {det_last, det_data} <= entries[read_ptr[1:0]];
+      det_data <= entries[read_ptr[1:0]][127:0];
     end
   end
 

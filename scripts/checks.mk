@@ -1,0 +1,88 @@
+# PROJECT CHECKS
+# Included by the Makefile after tools/tools.mk. Each input is a variable, so
+# that a check can be pointed at another netlist or layout from the command
+# line. The checks read what the flow has built and never start it.
+include tools/sim.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+SYNTH_NETLIST ?= $(BUILD)/synth/detpost.v
+RESULTS ?= $(BUILD)/flow/results/asap7/detpost/base
+REPORTS ?= $(BUILD)/flow/reports/asap7/detpost/base
+FUNC_SDC ?= constraints/detpost_func.sdc
+CHECKS := $(BUILD)/checks
+export FLOW_HOME
+
+.PHONY: checks reset-check reset-check-netlist slvt-share idle-power clock-report scan-shift
+checks: reset-check slvt-share idle-power clock-report scan-shift
+
+# RESET
+RESET_NETLIST ?= $(SYNTH_NETLIST)
+
+reset-check:
+	scripts/reset_check.sh $(CHECKS)/reset/rtl
+
+reset-check-netlist:
+	scripts/reset_check.sh $(CHECKS)/reset/netlist $(RESET_NETLIST)
+
+# THRESHOLD FLAVOURS
+SLVT_DESIGN ?= $(BUILD)/flow/detpost_routed.def
+
+slvt-share:
+	python3 scripts/slvt_share.py $(SLVT_DESIGN)
+
+# IDLE POWER
+# The synthesized netlist gives a first figure; the routed one, written
+# without its taps and fill, gives the figure that counts.
+POWER_NETLIST ?= $(SYNTH_NETLIST)
+
+idle-power:
+	POWER_SDC=$(FUNC_SDC) scripts/idle_power.sh $(POWER_NETLIST) $(CHECKS)/power
+
+# CLOCK TREE
+CLOCK_DESIGN ?= $(BUILD)/flow/detpost_routed.def
+CLOCK_SLOW_SPEF ?=
+CLOCK_FAST_SPEF ?=
+CLOCK_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+CLOCK_MEMORIES := fakeram7_256x256 fakeram_256x128 fakeram7_64x256
+CLOCK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach memory,$(CLOCK_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+# One file for each group and flavour, since the kit has two SIMPLE_RVT_FF.
+clock_libs = $(foreach flavour,LVT SLVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+  $(firstword $(wildcard $(CLOCK_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_$(1)_nldm_2*.lib*)))) \
+  $(foreach memory,$(CLOCK_MEMORIES),$(CLOCK_LIB_DIR)/$(memory).lib)
+
+# $(call clock_corner,CORNER,LIBERTY CORNER,SPEF)
+define clock_corner
+@CLOCK_DESIGN=$(CLOCK_DESIGN) CLOCK_LEFS="$(CLOCK_LEFS)" CLOCK_SDC=$(FUNC_SDC) CLOCK_RC_TCL=flow/set_rc.tcl \
+  PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_CORNER=$(1) CLOCK_LIBS="$(call clock_libs,$(2))" CLOCK_SPEF=$(3) \
+  openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(CHECKS)/clock/$(1).log 2>&1 || \
+  { grep -v 'WARNING\|^\[INFO' $(CHECKS)/clock/$(1).log; exit 1; }
+@grep -v 'WARNING\|^\[INFO' $(CHECKS)/clock/$(1).log
+endef
+
+clock-report:
+	mkdir -p $(CHECKS)/clock
+	$(call clock_corner,slow,SS,$(CLOCK_SLOW_SPEF))
+	$(call clock_corner,fast,FF,$(CLOCK_FAST_SPEF))
+
+# SCAN SHIFT
+# Unless SCAN_NETLIST names one, the stitched netlist is written afresh from
+# the routed database, with its scan ports.
+SCAN_DATABASE ?= $(RESULTS)/5_route.odb
+SCAN_NETLIST ?=
+SCAN_REPORT ?= $(REPORTS)/scan_chains.txt
+SCAN_LISTING ?= $(RESULTS)/scan_chains.tsv
+
+scan-shift:
+	mkdir -p $(CHECKS)/scan
+ifeq ($(SCAN_NETLIST),)
+	@test -f $(SCAN_DATABASE) || { echo "scan_shift: FAIL missing routed database $(SCAN_DATABASE)"; exit 1; }
+	DATABASE=$(abspath $(SCAN_DATABASE)) NETLIST=$(abspath $(CHECKS))/scan/detpost_stitched.v \
+	  $(call router_script,flow/write_netlist.tcl)
+	scripts/scan_shift.sh $(CHECKS)/scan/detpost_stitched.v $(SCAN_REPORT) $(CHECKS)/scan/run $(SCAN_LISTING)
+else
+	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECKS)/scan/run $(SCAN_LISTING)
+endif
