@@ -26,14 +26,14 @@ module detpost_decode
   localparam int STAGES = 17;
 
   // CONFIGURATION COPIES
-  // The active configuration is stable from the frame start, long before
-  // post_start, so local copies take the port out of the multiplier paths.
+  // Local copies take the port out of the multiplier paths. They load only
+  // on clk_post edges and are stale until the post_start edge, which is
+  // harmless because the first candidate reaches them many cycles later.
   logic [11:0] logit_scale;
   logic [7:0]  center_scale;
   logic [7:0]  size_scale;
   logic [15:0] limit_x;
   logic [15:0] limit_y;
-  logic [7:0]  iou_thr;
 
   always_ff @(posedge clk) begin
     logit_scale <= cfg[CFG_LOGIT_SCALE +: 12];
@@ -41,10 +41,11 @@ module detpost_decode
     size_scale <= cfg[CFG_SIZE_SCALE +: 8];
     limit_x <= {cfg[CFG_IMG_W +: 12], 4'b0};
     limit_y <= {cfg[CFG_IMG_H +: 12], 4'b0};
-    iou_thr <= cfg[CFG_IOU_THR +: 8];
   end
 
   // SUPPRESSION SCALE
+  // The divider takes the threshold straight from the port because it loads
+  // its first remainder on the post_start edge, before any copy is current.
   logic [14:0] ratio;
   logic        ratio_ready;
 
@@ -52,7 +53,7 @@ module detpost_decode
     .clk     (clk),
     .rst     (rst),
     .start   (post_start),
-    .iou_thr (iou_thr),
+    .iou_thr (cfg[CFG_IOU_THR +: 8]),
     .ratio   (ratio),
     .ready   (ratio_ready)
   );

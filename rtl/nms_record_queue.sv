@@ -102,7 +102,7 @@ module nms_record_queue (
                      1'b0, head[78:64], head[63:0]};
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) load |-> !full);
-  assert property (@(posedge clk) disable iff (rst) decide |-> (decide_sel & entry_decided) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) load |-> !full);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) decide |-> (decide_sel & entry_decided) == '0);
 
 endmodule

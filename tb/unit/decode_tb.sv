@@ -24,7 +24,20 @@ module decode_tb;
 
   always #5 clk = ~clk;
 
-  detpost_decode u_dut (.*);
+  // POST CLOCK
+  // The decoder runs on clk_post, which is gated off between frames and
+  // opens on the post_start edge, so cfg changes while it is stopped.
+  logic post_en = 0;
+  logic gate_open;
+  logic post_clk;
+
+  always_latch begin
+    if (!clk) gate_open = post_en || rst;
+  end
+
+  assign post_clk = clk && gate_open;
+
+  detpost_decode u_dut (.clk(post_clk), .*);
 
   // MEMORIES
   logic [19:0] run_keys [1024];
@@ -263,6 +276,7 @@ module decode_tb;
     started = 0;
     tick(3);
     post_start = 1;
+    post_en = 1;
     cand_count = 11'(count);
     stop_after = stop;
     tick();
@@ -284,6 +298,7 @@ module decode_tb;
     check(ends == 1, "more than one cand_end");
     stop_after = -1;
     tick();
+    post_en = 0;
   endtask
 
   // TESTS
@@ -305,10 +320,14 @@ module decode_tb;
     run_frame(300, 1, -1);
 
     // EVERY IOU THRESHOLD
+    // Each threshold follows a different one, as between frames at the top.
     for (int t = 0; t < 256; t++) begin
       cfg[CFG_IOU_THR +: 8] = 8'(t);
       run_frame(0, 0, -1);
       check(u_dut.u_divider.ratio == 15'(ratio_of(t)), $sformatf("iou_thr %0d: c = %0d", t, u_dut.u_divider.ratio));
+      cfg[CFG_IOU_THR +: 8] = 8'(255 - t);
+      run_frame(0, 0, -1);
+      check(u_dut.u_divider.ratio == 15'(ratio_of(255 - t)), $sformatf("iou_thr %0d after %0d: c = %0d", 255 - t, t, u_dut.u_divider.ratio));
     end
     run_frame(40, 0, -1);
 
@@ -350,6 +369,7 @@ module decode_tb;
     mode = 1;
     taken = 0;
     post_start = 1;
+    post_en = 1;
     cand_count = 11'd500;
     tick();
     post_start = 0;

@@ -201,12 +201,42 @@ module nms_tb;
     end
   endtask
 
+  function automatic int edge_place(int size);
+    case ($urandom % 4)
+      0: return -int'($urandom % 40);
+      1: return int'($urandom % 40);
+      2: return size - int'($urandom % 40);
+      default: return size + int'($urandom % 40);
+    endcase
+  endfunction
+
+  function automatic int edge_size();
+    case ($urandom % 4)
+      0: return 0;
+      1: return 1 + $urandom % 3;
+      default: return $urandom % 120;
+    endcase
+  endfunction
+
+  task automatic edge_cands(int first, int count);
+    int cls;
+    cls = $urandom % 8;
+    for (int i = first; i < first + count; i++) begin
+      cands[i] = make_cand(edge_place(IMG_W), edge_place(IMG_H), edge_size(), edge_size(),
+                           ($urandom % 4 == 0) ? $urandom % 8 : cls);
+      if (i > first && $urandom % 8 == 0) begin
+        cands[i] = cands[$urandom % i];
+        cands[i].pointer = 12'($urandom);
+      end
+    end
+  endtask
+
   task automatic build_frame(int kind);
     int iou_thr;
     int lead;
     int dup;
     int burst;
-    iou_thr = 16 + $urandom % 224;
+    iou_thr = ($urandom % 4 == 0) ? 0 : 16 + $urandom % 224;
     c_q16 = (65536 * iou_thr + (256 + iou_thr) / 2) / (256 + iou_thr);
     grid_next = $urandom % 576;
     case (kind)
@@ -247,6 +277,12 @@ module nms_tb;
           short_by = $urandom % 2;
           cands[i + 1].sarea = 31'(inter - longint'(cands[i].sarea) - longint'(short_by));
         end
+      end
+      6: begin
+        // Boxes at the image edges and corners, clamped to zero or to the
+        // image size, many of them without width or height.
+        n_cand = 1 + $urandom % 400;
+        edge_cands(0, n_cand);
       end
       default: begin
         // A few keeps, a run of suppressions, then a burst of keeps while
@@ -501,7 +537,7 @@ module nms_tb;
     repeat (2) @(posedge clk);
 
     for (int frame = 0; frame < frames; frame++) begin
-      run_frame(frame, frame < 6 ? frame : int'($urandom % 6));
+      run_frame(frame, frame < 7 ? frame : int'($urandom % 7));
     end
 
     $display("nms_tb: %0d frames, %0d candidates, %0d kept, %0d frames at 256, %0d discarded",
