@@ -342,6 +342,11 @@ package detpost_ref_pkg;
     return r;
   endfunction
 
+  // what the model decided for each survivor of one frame, for reports
+  class frame_notes;
+    string by_pointer[int];
+  endclass
+
   // FRAME MODEL
   class frame_model;
     cfg_t active;
@@ -358,6 +363,7 @@ package detpost_ref_pkg;
     survivor_t stored[$];
 
     out_t expected[$];
+    frame_notes notes[$];                  // one entry a frame with records still expected
 
     // results of the last finished frame
     int frames_done;
@@ -367,7 +373,6 @@ package detpost_ref_pkg;
     int last_detections;
     int last_examined;
     int last_rate_cycles;
-    int last_summary_index;
 
     function new();
       build_tables();
@@ -382,6 +387,18 @@ package detpost_ref_pkg;
 
     function void flush();
       expected.delete();
+      notes.delete();
+    endfunction
+
+    function string note(int pointer);
+      if (notes.size() == 0 || !notes[0].by_pointer.exists(pointer))
+        return "not a survivor of the frame in the model";
+      return notes[0].by_pointer[pointer];
+    endfunction
+
+    function void summary_taken();
+      if (notes.size() > 0)
+        void'(notes.pop_front());
     endfunction
 
     function void start(cfg_t staging);
@@ -463,8 +480,10 @@ package detpost_ref_pkg;
       int candidates;
       longint c;
       box_t kept[$];
+      int kept_index[$];
       int rate;
       logic [127:0] summary;
+      frame_notes frame_note;
 
       foreach (stored[i])
         keys.push_back(((stored[i].logit ^ 'h80) & 'hff) << 12 | (~stored[i].pointer & 'hfff));
@@ -473,28 +492,41 @@ package detpost_ref_pkg;
       candidates = limit < stored.size() ? limit : stored.size();
       c = iou_scale(iou_thr(active));
 
+      frame_note = new();
+      foreach (stored[i])
+        frame_note.by_pointer[stored[i].pointer] = "survivor outside the candidates";
       rate = 0;
       last_examined = 0;
       for (int k = 0; k < candidates; k++) begin
         box_t b;
-        bit hit;
-        if (kept.size() >= MAX_KEPT)
-          break;
-        b = decode(active, stored[~keys[k] & 'hfff], c);
+        int hit;
+        int pointer;
+        pointer = ~keys[k] & 'hfff;
+        if (kept.size() >= MAX_KEPT) begin
+          frame_note.by_pointer[pointer] = $sformatf("candidate %0d, dropped after 256 kept", k + 1);
+          continue;
+        end
+        b = decode(active, stored[pointer], c);
         if (k > 0)
           rate += kept.size() <= 4 ? 1 : (kept.size() + 3) / 4;
         last_examined++;
-        hit = 0;
+        hit = -1;
         foreach (kept[j])
           if (suppresses(kept[j], b)) begin
-            hit = 1;
+            hit = j;
             break;
           end
-        if (!hit) begin
+        if (hit < 0) begin
+          frame_note.by_pointer[pointer] = $sformatf("candidate %0d, kept as detection %0d", k + 1, kept.size() + 1);
           expected.push_back({1'b0, detection_record(b, kept.size() == 0)});
           kept.push_back(b);
+          kept_index.push_back(k);
+        end else begin
+          frame_note.by_pointer[pointer] = $sformatf("candidate %0d, suppressed by detection %0d (candidate %0d, pointer %0d)",
+                                                     k + 1, hit + 1, kept_index[hit] + 1, kept[hit].pointer);
         end
       end
+      notes.push_back(frame_note);
 
       summary = '0;
       summary[15:0] = 16'(kept.size());
@@ -514,7 +546,6 @@ package detpost_ref_pkg;
       last_candidates = candidates;
       last_detections = kept.size();
       last_rate_cycles = rate;
-      last_summary_index = expected.size() - 1;
       frames_done++;
       open = 0;
       stored.delete();

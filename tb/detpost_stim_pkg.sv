@@ -185,16 +185,18 @@ package detpost_stim_pkg;
       end
     endfunction
 
-    // Beat b; lanes past the last anchor carry noise, which must be ignored.
+    // Beat b. Lanes past the last anchor carry a pattern that would pass
+    // every threshold, so that the design must ignore them. The pattern
+    // draws no random numbers, because one simulator was seen to call the
+    // generator of both arms of the lane choice.
     function logic [383:0] beat_data(int b);
       logic [383:0] data;
       int anchors;
       anchors = frame_anchors(cfg);
+      data = {12{b[15:0] ^ 16'h7f5a, 16'h7f7f}};
       for (int i = 0; i < 4; i++)
         if (4 * b + i < anchors)
           data[96 * i +: 96] = lane(4 * b + i);
-        else
-          data[96 * i +: 96] = rng.wide();
       return data;
     endfunction
   endclass
@@ -231,12 +233,12 @@ package detpost_stim_pkg;
     width = rng.chance(20) ? rng.range(0, 64) : rng.range(0, 4095);
     height = rng.chance(20) ? rng.range(0, 64) : rng.range(0, 4095);
     cfg = set_image(cfg, width, height);
-    case (rng.range(0, 5))
+    case (rng.range(0, 9))
       0: cfg = set_topk(cfg, 0);
       1: cfg = set_topk(cfg, 1);
-      2: cfg = set_topk(cfg, rng.range(2, 40));
-      3: cfg = set_topk(cfg, 1024);
-      4: cfg = set_topk(cfg, rng.range(1025, 2047));
+      2, 3: cfg = set_topk(cfg, rng.range(2, 40));
+      4, 5: cfg = set_topk(cfg, 1024);
+      6: cfg = set_topk(cfg, rng.range(1025, 2047));
       default: cfg = set_topk(cfg, rng.range(41, 1023));
     endcase
     case (rng.range(0, 3))

@@ -30,7 +30,6 @@ module detpost_tb;
   import detpost_stim_pkg::*;
 
   localparam int SORT_WIDTH = 16;        // width of the design this bench measures
-  localparam int MAX_ERRORS = 10;
 
   detpost_pins pins ();
 
@@ -91,6 +90,7 @@ module detpost_tb;
 
     // BENCH STATE
     int errors;
+    int max_errors;
     string step_name;
     bit started;
     bit quiet_inputs;                      // hold idle inputs still (power windows)
@@ -114,9 +114,11 @@ module detpost_tb;
     bit hold_valid_idle;                   // keep npu_valid high between beats
     bit eof_seen;
     longint eof_cycle;
+    longint eof_cycles[$];                 // eof edges of frames whose summary is still due
+    longint ready_high_cycle;              // last edge after which npu_ready was high
+    longint ready_due;
     longint stall_cycles;
     longint beats_accepted;
-    longint frames_started;
 
     // egress consumer
     int ready_mode;                        // 0 high, 1 random, 2 random with long stalls
@@ -139,7 +141,6 @@ module detpost_tb;
     real summary_time_ns;
     bit first_record_pending;
 
-
     function new(virtual detpost_pins bench_pins, real period, string name, int unsigned run_seed);
       pins = bench_pins;
       period_ns = period;
@@ -151,6 +152,8 @@ module detpost_tb;
       noise = new(longint'(seed) * 7919 + 5);
       model = new();
       errors = 0;
+      if (!$value$plusargs("max_errors=%d", max_errors))
+        max_errors = 10;
       step_name = "start";
       started = 0;
       quiet_inputs = 0;
@@ -167,9 +170,10 @@ module detpost_tb;
       hold_valid_idle = 0;
       eof_seen = 0;
       eof_cycle = 0;
+      ready_high_cycle = 0;
+      ready_due = 0;
       stall_cycles = 0;
       beats_accepted = 0;
-      frames_started = 0;
       ready_mode = 0;
       ready_percent = 100;
       stall_left = 0;
@@ -199,7 +203,6 @@ module detpost_tb;
       ring_shift = 1'b0;
       ring_update = 1'b0;
       ring_capture = 1'b0;
-  
     endfunction
 
     function void core_step();
@@ -208,6 +211,7 @@ module detpost_tb;
       if (!started)
         return;
       check_reset_window();
+      check_ready_rise();
       egress_step();
       ingress_step();
     endfunction
@@ -217,12 +221,11 @@ module detpost_tb;
         @(negedge pins.core_clk);
     endtask
 
-
     // REPORTING
     function void fail(string message);
       errors++;
       $display("BENCH FAIL at %0.1f ns, cycle %0d, step %s: %s", $realtime, cycle, step_name, message);
-      if (errors >= MAX_ERRORS) begin
+      if (errors >= max_errors) begin
         $display("BENCH FAIL after %0d errors", errors);
         $finish;
       end
@@ -254,14 +257,16 @@ module detpost_tb;
       if (core_rst_port !== 1'b1) begin
         if (edges >= 4) begin
           if (pins.npu_ready !== 1'b0)
-            fail("pins.npu_ready not low during core reset");
+            fail("npu_ready not low during core reset");
           if (pins.det_valid !== 1'b0)
-            fail("pins.det_valid not low during core reset");
+            fail("det_valid not low during core reset");
           if (!reset_flushed) begin
             if (frame_records != 0)
               frames_out++;
             frame_records = 0;
             model.flush();
+            eof_cycles.delete();
+            ready_due = 0;
             case_q.delete();
             held = 0;
             reset_flushed = 1;
@@ -273,16 +278,16 @@ module detpost_tb;
         return;
       if (edges <= 2) begin
         if (pins.npu_ready !== 1'b0)
-          fail("pins.npu_ready high before the core left reset");
+          fail("npu_ready high before the core left reset");
         if (pins.det_valid !== 1'b0)
-          fail("pins.det_valid high before the core left reset");
+          fail("det_valid high before the core left reset");
       end else if (pins.npu_ready === 1'b1) begin
         ready_back = 1;
         model_blocked = 0;
       end
       if (edges >= 4) begin
         if (!ready_back)
-          fail("pins.npu_ready did not rise after core reset");
+          fail("npu_ready did not rise after core reset");
         after_reset = 0;
         model_blocked = 0;
       end
@@ -326,6 +331,13 @@ module detpost_tb;
         fail($sformatf("%s differs", where));
         $display("    got      %s", describe(record));
         $display("    expected %s", describe(expected));
+        if (!record[128])
+          $display("    model on pointer %0d: %s", record[116:105], model.note(int'(record[116:105])));
+      end
+      if (expected[128]) begin
+        model.summary_taken();
+        if (eof_cycles.size() > 0 && ready_high_cycle <= eof_cycles.pop_front())
+          ready_due = cycle + 4;
       end
       if (case_active) begin
         if (case_q.size() == 0) begin
@@ -374,7 +386,7 @@ module detpost_tb;
         return;
       end
       if (pins.det_valid !== 1'b1 && pins.det_valid !== 1'b0) begin
-        fail("pins.det_valid unknown after reset");
+        fail("det_valid unknown after reset");
         return;
       end
       if (held && (pins.det_valid !== 1'b1 || record !== held_record))
@@ -394,23 +406,42 @@ module detpost_tb;
       beats_accepted++;
       if (model_blocked)
         return;
-      if (!model.open && beat.sof)
-        frames_started++;
       if (model.accept(beat.data, beat.sof, beat.eof, staged)) begin
         eof_seen = 1;
         eof_cycle = cycle + 1;
+        eof_cycles.push_back(eof_cycle);
         if (measure)
           first_record_pending = 1;
       end
     endfunction
 
+    // npu_ready rises once the summary is in the egress FIFO: soon after the
+    // summary leaves, and never while many records of the frame still wait.
+    // The bound of 16 records is the bench's, as the FIFO depth is not given.
+    function void check_ready_rise();
+      if (core_rst_port !== 1'b1 || after_reset) begin
+        ready_due = 0;
+        return;
+      end
+      if (pins.npu_ready === 1'b1) begin
+        ready_high_cycle = cycle;
+        ready_due = 0;
+        if (model.expected.size() > 16)
+          fail($sformatf("npu_ready high with %0d records of a finished frame still to leave",
+                         model.expected.size()));
+      end else if (ready_due != 0 && cycle >= ready_due) begin
+        fail("npu_ready did not rise after the summary");
+        ready_due = 0;
+      end
+    endfunction
+
     function void ingress_step();
       if (model.open && !model_blocked && core_rst_port === 1'b1 && !after_reset && pins.npu_ready !== 1'b1)
-        fail("pins.npu_ready low inside a frame");
+        fail("npu_ready low inside a frame");
       if (eof_seen) begin
         eof_seen = 0;
         if (core_rst_port === 1'b1 && !after_reset && pins.npu_ready !== 1'b0)
-          fail("pins.npu_ready did not fall on the eof beat");
+          fail("npu_ready did not fall on the eof beat");
       end
       if (!driving && beat_q.size() > 0) begin
         current = beat_q.pop_front();
@@ -611,7 +642,6 @@ module detpost_tb;
       for (int b = 0; b < beats; b++) begin
         beat_t beat;
         beat.data = frame.beat_data(b);
-        if (b < 400) $display("DBGB %0d %h %h", b, rng.state, beat.data);
         beat.sof = b == 0 || b == extra_sof;
         beat.eof = b == beats - 1;
         beat.gap = 0;
@@ -639,7 +669,7 @@ module detpost_tb;
       while (beat_q.size() > 0 || driving) begin
         @(negedge pins.core_clk);
         if (cycle > limit) begin
-          fail("timeout waiting for pins.npu_ready to take the beats");
+          fail("timeout waiting for npu_ready to take the beats");
           $finish;
         end
       end
@@ -660,7 +690,7 @@ module detpost_tb;
       while (pins.npu_ready !== 1'b1) begin
         @(negedge pins.core_clk);
         if (cycle > limit) begin
-          fail("timeout waiting for pins.npu_ready after the summary");
+          fail("timeout waiting for npu_ready after the summary");
           $finish;
         end
       end
@@ -720,8 +750,8 @@ module detpost_tb;
 
     // TESTS
 
-    // R10 and R1: the sustained 2 MP frame at the survivor cap with NMS
-    // suppressing part of 1,024 candidates, then R4's long idle gap
+    // R10 and R1: the sustained 2 MP frame at the survivor cap, NMS keeping
+    // part of 1,024 candidates, then the idle gap of the power window
     task test_workload();
       cfg_t cfg;
       scene frame;
@@ -807,7 +837,8 @@ module detpost_tb;
       report_frame("8 MP");
     endtask
 
-    // random configurations through the ring, random frames and flow control
+    // R1 and R2: random configurations through the ring, random frames,
+    // error marks and flow control
     task test_random();
       for (int f = 0; f < 8; f++) begin
         cfg_t cfg;
@@ -822,52 +853,29 @@ module detpost_tb;
         int gap_percent;
         int gap_max;
         step($sformatf("random frame %0d", f));
-        $display("DBG L13 %h", rng.state);
         cfg = random_cfg(rng, 12000);
-        $display("DBG L14 %h", rng.state);
         ring_write(cfg);
-        $display("DBG L15 %h", rng.state);
         if (rng.chance(30))
           ring_check(0, 0);
-          $display("DBG L17 %h", rng.state);
         frame = new(rng, cfg);
-        $display("DBG L18 %h", rng.state);
         frame.survive_permille = rng.chance(20) ? rng.range(300, 1000) : rng.range(0, 150);
-        $display("DBG L19 %h", rng.state);
         frame.bg_low = rng.range(-128, 60);
-        $display("DBG L20 %h", rng.state);
         frame.bg_high = rng.range(frame.bg_low, 127);
-        $display("DBG L21 %h", rng.state);
         frame.offset_max = rng.chance(50) ? 127 : rng.range(0, 20);
-        $display("DBG L22 %h", rng.state);
         frame.size_low = rng.chance(50) ? -128 : rng.range(-40, 0);
-        $display("DBG L23 %h", rng.state);
         frame.size_high = rng.chance(50) ? 127 : rng.range(0, 40);
-        $display("DBG L24 %h", rng.state);
         frame.tie_percent = rng.range(0, 50);
-        $display("DBG L25 %h", rng.state);
         objects = rng.range(0, 40);
-        $display("DBG L26 %h", rng.state);
         cells = rng.range(1, 3);
-        $display("DBG L27 %h", rng.state);
         top = rng.range(40, 127);
-        $display("DBG L28 %h", rng.state);
         spread = rng.range(0, 40);
-        $display("DBG L29 %h", rng.state);
         jitter = rng.range(0, 30);
-        $display("DBG L30 %h", rng.state);
         frame.add_objects(objects, cells, top, spread, jitter);
-        $display("DBG L31 %h", rng.state);
         ready_mode = rng.range(0, 2);
-        $display("DBG L32 %h", rng.state);
         ready_percent = rng.range(20, 100);
-        $display("DBG L33 %h", rng.state);
         hold_valid_idle = rng.chance(20);
-        $display("DBG L34 %h", rng.state);
         beats = frame_beats(cfg);
-        $display("DBG L35 %h", rng.state);
         extra_sof = -1;
-        $display("DBG L36 %h", rng.state);
         case (rng.range(0, 9))
           0: beats = rng.range(1, beats);
           1: beats = beats + rng.range(1, 6);
@@ -876,33 +884,24 @@ module detpost_tb;
         endcase
         if (rng.chance(20))
           push_stray(rng.range(1, 5));
-          $display("DBG L44 %h", rng.state);
         gap_percent = rng.range(0, 30);
-        $display("DBG L45 %h", rng.state);
         gap_max = rng.range(1, 8);
-        $display("DBG L46 %h", rng.state);
         push_frame(frame, beats, gap_percent, gap_max, extra_sof);
-        $display("DBG L47 %h", rng.state);
         if (rng.chance(40)) begin
           wait_beats();
-          $display("DBG L49 %h", rng.state);
         end else begin
           wait_frame_done();
-          $display("DBG L51 %h", rng.state);
           if (rng.chance(30))
             core_cycles(rng.range(1, 3000));
-            $display("DBG L53 %h", rng.state);
         end
         hold_valid_idle = 0;
-        $display("DBG L55 %h", rng.state);
         report_frame($sformatf("frame %0d K %0d iou_thr %0d", f, topk(cfg), iou_thr(cfg)));
-        $display("DBG L56 %h", rng.state);
       end
       wait_frame_done();
-      $display("DBG L58 %h", rng.state);
     endtask
 
-    // long det_ready stalls over frames that reach 256 kept boxes
+    // R1 and R2: long det_ready stalls over frames that reach 256 kept boxes,
+    // the next frame waiting at the port
     task test_backpressure();
       ready_mode = 2;
       ready_percent = 50;
@@ -928,10 +927,26 @@ module detpost_tb;
         report_frame($sformatf("frame %0d", f));
       end
       wait_frame_done();
+
+      // a frame of a few detections ends while det_ready is low, so its
+      // summary waits behind a full egress FIFO with the next frame at the port
+      step("summary behind a full FIFO");
+      begin
+        cfg_t cfg;
+        cfg = with_thresholds(small_cfg(20, 10, 4, 4, 2, 2), 0, 20);
+        cfg = set_topk(cfg, 6);
+        cfg = set_iou_thr(cfg, 255);
+        ring_write(cfg);
+        push_frame(busy_scene(cfg, 200, 2), frame_beats(cfg), 0, 0);
+        wait_beats();
+        stall_left = 3000;
+        push_frame(busy_scene(cfg, 200, 2), frame_beats(cfg), 0, 0);
+        wait_frame_done();
+      end
     endtask
 
-    // R2, R3, R4 and cases (a) and (e): configuration between frames, while
-    // idle and during a frame, the refused flag and command priority
+    // R2, R3, R4 and cases (a), (d) and (e): configuration between frames,
+    // while idle and during a frame, the refused flag and command priority
     task test_config();
       cfg_t first;
       cfg_t second;
@@ -992,6 +1007,24 @@ module detpost_tb;
       push_frame(frame, frame_beats(second), 0, 0);
       wait_frame_done();
 
+      // (d) iou_thr is t and the scale is t/(1+t): at t = 0.5 two identical
+      // boxes of one class give one detection
+      step("identical boxes at t = 0.5");
+      first = small_cfg(4, 2, 0, 0, 0, 0);
+      for (int c = 0; c < 8; c++)
+        first = set_thr(first, c, 0);
+      first = set_field(first, F_CENTER_SCALE, 8, 64);
+      first = set_iou_thr(first, 'h80);
+      ring_write(first);
+      frame = new(rng, first);
+      frame.survive_permille = 0;
+      // anchors 0 and 3 are columns 0 and 1; dx = 4 moves the first by one stride
+      frame.objects[0] = {32'h0000_0004, 64'h8080_8080_8064_8080};
+      frame.objects[3] = {32'h0000_0000, 64'h8080_8080_805a_8080};
+      run_frame(frame, 0, 0);
+      if (model.last_stored != 2 || model.last_detections != 1)
+        fail("identical boxes do not give one detection in the model");
+
       // R2: an update lands while a frame is in ingress; the frame keeps its copy
       step("update during ingress");
       first = with_thresholds(small_cfg(60, 30, 20, 10, 5, 5), -5, 20);
@@ -1020,8 +1053,7 @@ module detpost_tb;
       ready_percent = 30;
       push_frame(busy_scene(first, 300, 20), frame_beats(first), 0, 0);
       wait_beats();
-      while (records_taken == 0 || model.expected.size() == 0)
-        @(negedge pins.core_clk);
+      wait_records(1);
       ready_mode = 2;
       stall_left = 4000;
       ready_percent = 60;
@@ -1113,7 +1145,6 @@ module detpost_tb;
       cfg_t one;
       cfg_t two;
       cfg_t big;
-      chain_t unused;
       scene frame;
 
       one = with_thresholds(small_cfg(12, 6, 6, 4, 3, 2), -20, 10);
@@ -1289,17 +1320,20 @@ module detpost_tb;
       // a beat on the first edge with npu_ready high after a reset mid-frame
       step("sof on first ready edge");
       ring_write(one);
-      push_frame(busy_scene(one, 200, 3), frame_beats(one) / 2, 0, 0);
-      wait_beats();
+      push_frame(busy_scene(one, 200, 3), frame_beats(one), 0, 0);
+      while (beat_q.size() > frame_beats(one) / 2)
+        @(negedge pins.core_clk);
       core_reset_fall();
       core_cycles(8);
+      beat_q.delete();
+      driving = 0;
       frame = busy_scene(cfg_default(), 50, 3);
       push_frame(frame, 30, 0, 0);
       core_reset_rise();
       wait_frame_done();
     endtask
 
-    // short, long, sof inside, overflow, zero survivors and stray beats
+    // R2: short, long, sof inside, overflow, zero survivors and stray beats
     task test_errors();
       cfg_t cfg;
       scene frame;
@@ -1314,7 +1348,6 @@ module detpost_tb;
       run_frame(busy_scene(cfg, 300, 3));
 
       step("short, long and sof frames");
-
       push_frame(busy_scene(cfg, 300, 3), beats / 2, 5, 3);
       wait_frame_done();
       push_frame(busy_scene(cfg, 300, 3), 1, 0, 0);
@@ -1349,6 +1382,29 @@ module detpost_tb;
       ring_write(cfg);
       run_frame(busy_scene(cfg, 1000, 10), 0, 0);
       report_frame("overflow");
+
+      // every entry of SIG and EXP: with both scales at 16 the table index
+      // is the logit or the offset itself
+      step("table sweep");
+      cfg = small_cfg(16, 6, 0, 0, 0, 0);
+      for (int c = 0; c < 8; c++)
+        cfg = set_thr(cfg, c, -128);
+      cfg = set_field(cfg, F_LOGIT_SCALE, 12, 16);
+      cfg = set_field(cfg, F_SIZE_SCALE, 8, 16);
+      cfg = set_iou_thr(cfg, 255);
+      ring_write(cfg);
+      frame = new(rng, cfg);
+      for (int n = 0; n < frame_anchors(cfg); n++) begin
+        logic [95:0] lane;
+        lane = '0;
+        for (int c = 0; c < 8; c++)
+          lane[8 * c +: 8] = 8'h80;
+        lane[8 * (n % 8) +: 8] = 8'(n - 128);
+        lane[87:80] = 8'(n - 128);
+        lane[95:88] = 8'(127 - n);
+        frame.objects[n] = lane;
+      end
+      run_frame(frame, 0, 0);
 
       // exactly 4,096 survivors, then 4,097
       step("survivor cap");
@@ -1434,6 +1490,7 @@ module detpost_tb;
       $display("  case %s: %0d beats", name, count);
     endtask
 
+    // R1 (kept256), R2 (zero_survivors), R3 and R4 (first_beat)
     task test_cases();
       string names[$] = '{"ties", "clamp", "scales_zero", "zero_survivors", "topk_zero", "kept256",
                           "errors_short", "errors_long", "errors_sof", "overflow", "first_beat"};
@@ -1443,7 +1500,22 @@ module detpost_tb;
         run_case(names[i]);
     endtask
 
+    // entries worked out by hand, against a simulator whose $exp differs
+    function void check_tables();
+      int sig_hand[int];
+      int exp_hand[int];
+      sig_hand = '{0: 16384, 16: 23955, 64: 32179, 127: 32756, 128: 32757};
+      exp_hand = '{0: 1, 100: 712, 128: 4096, 144: 11134, 172: 64072};
+      foreach (sig_hand[i])
+        if (sig_table[i] != sig_hand[i])
+          fail($sformatf("SIG[%0d] is %0d, not %0d", i, sig_table[i], sig_hand[i]));
+      foreach (exp_hand[j])
+        if (exp_table[j] != exp_hand[j])
+          fail($sformatf("EXP[%0d] is %0d, not %0d", j, exp_table[j], exp_hand[j]));
+    endfunction
+
     task run();
+      check_tables();
       staged = cfg_default();
       hold_model = cfg_default();
       refused_model = 0;
@@ -1556,7 +1628,7 @@ module detpost_tb;
   // interface was seen not to settle before the next clock edge in the
   // simulator, which lost ring commands at the ring clock gate.
   always @(negedge pins.core_clk) begin
-    if (tb != null) begin
+    if (tb != null && $realtime > 0.0) begin
       tb.core_step();
       pins.npu_valid = tb.npu_valid;
       pins.npu_sof = tb.npu_sof;
