@@ -49,6 +49,7 @@ module detpost_ctrl
   logic [10:0] topk_field;
   logic [10:0] candidates;
   logic [8:0] detection_count;
+  logic core_busy;
 
   // ACTIVE CONFIGURATION
   always_ff @(posedge clk) begin
@@ -159,11 +160,26 @@ module detpost_ctrl
   end
 
   // GATE ENABLES
+  // Each enable term is a flip-flop loaded from the next phase, so a gate's
+  // enable pin sees a flip-flop and one OR gate. The gates are clocked near
+  // the root, about one tree depth ahead of these flip-flops, which leaves
+  // no room for decoding after them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_busy <= 1'b0;
+      sort_en <= 1'b0;
+      merge_en <= 1'b0;
+      post_en <= 1'b0;
+    end else begin
+      core_busy <= phase_next != IDLE;
+      sort_en <= (phase_next == INGRESS) | (phase_next == SORT);
+      merge_en <= (phase_next == MERGE) | (phase_next == POST);
+      post_en <= (phase_next == POST) | (phase_next == SUMMARY);
+    end
+  end
+
   // ack and npu_ready low keep the core clock running until the handshake
   // has returned to idle and until npu_ready has risen after a reset.
-  assign root_en = in_valid | (phase != IDLE) | egress_busy | req_sync | ack | ~npu_ready;
-  assign sort_en = (phase == INGRESS) | (phase == SORT);
-  assign merge_en = (phase == MERGE) | (phase == POST);
-  assign post_en = (phase == POST) | (phase == SUMMARY);
+  assign root_en = in_valid | core_busy | egress_busy | req_sync | ack | ~npu_ready;
 
 endmodule

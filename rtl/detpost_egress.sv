@@ -27,11 +27,14 @@ module detpost_egress (
   logic push;
   logic output_free;
   logic [127:0] push_record;
+  logic [2:0] write_ptr_next;
+  logic [2:0] read_ptr_next;
+  logic det_valid_next;
+  logic pop;
 
   // FIFO STATE
   assign empty = write_ptr == read_ptr;
   assign full = (write_ptr[1:0] == read_ptr[1:0]) && (write_ptr[2] != read_ptr[2]);
-  assign egress_busy = ~empty | det_valid;
 
   // WRITE SIDE
   // NMS records go ahead of the summary.
@@ -87,6 +90,22 @@ module detpost_egress (
       det_valid <= 1'b0;
     end else if (output_free) begin
       det_valid <= ~empty;
+    end
+  end
+
+  // BUSY FLAG
+  // egress_busy holds a record in the FIFO or the output register after this
+  // edge. It is a flip-flop because it feeds the root clock gate's enable.
+  assign pop = output_free & ~empty;
+  assign write_ptr_next = write_ptr + {2'b0, push};
+  assign read_ptr_next = read_ptr + {2'b0, pop};
+  assign det_valid_next = output_free ? ~empty : det_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      egress_busy <= 1'b0;
+    end else begin
+      egress_busy <= (write_ptr_next != read_ptr_next) | det_valid_next;
     end
   end
 
