@@ -1,0 +1,204 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD := build
+MEMORY_LIBS := $(foreach memory,fakeram7_256x256 fakeram_256x128 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+
+include tools/tools.mk
+
+# The project's own checks, beside those of the sign-off command.
+-include scripts/checks.mk
+
+# SOURCES
+RTL := rtl/detpost_pkg.sv $(filter-out rtl/detpost_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/detpost_func.sdc
+SHIFT_SDC := constraints/detpost_shift.sdc
+SIGNOFF_CONFIG := signoff/detpost.toml
+
+# CONTENT STAMPS
+# A stamp holds the hash of a stage's inputs and is rewritten only when that
+# hash changes, so a new date on an unchanged file redoes nothing.
+STAMPS := $(BUILD)/stamps
+define stamp
+$(STAMPS)/$(1): FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+.PHONY: FORCE
+FORCE:
+
+$(eval $(call stamp,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS)))
+
+# SYNTHESIS
+SYNTH := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH)/detpost.v
+
+.PHONY: synth units
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	rm -rf $(SYNTH) && mkdir -p $(SYNTH)
+	$(call synthesize,$(SYNTH),$(FUNC_SDC),$(RTL)) 2>&1 | tee $(SYNTH)/synth.log
+	python3 flow/unit_cells.py $@ > $(SYNTH)/registers_by_unit.txt
+
+units: $(SYNTH)/units/cells_by_unit.txt
+$(SYNTH)/units/cells_by_unit.txt: $(STAMPS)/synth
+	rm -rf $(SYNTH)/units && mkdir -p $(SYNTH)/units
+	$(call synthesize_by_unit,$(SYNTH)/units,$(FUNC_SDC),$(RTL)) 2>&1 | tee $(SYNTH)/units/synth.log
+	python3 flow/unit_cells.py $(SYNTH)/units/detpost.v > $@
+
+# LAYOUT
+# The layout flow runs from run-time copies of flow/ and constraints/, which
+# change only with their content, so that its own date checks agree with ours.
+# Each stage also depends on the copies of its own scripts, so a change starts
+# the flow again from the stage that it touches.
+LAYOUT := $(BUILD)/flow
+SETUP := $(LAYOUT)/setup
+RESULTS := $(LAYOUT)/results/asap7/detpost/base
+REPORTS := $(LAYOUT)/reports/asap7/detpost/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(SETUP))/flow/config.mk \
+  WORK_HOME=$(abspath $(LAYOUT)) OPENROAD_EXE=$(ROUTER) NUM_CORES=8 \
+  SYNTH_NETLIST_FILES=$(abspath $(RESULTS))/1_2_yosys.v \
+  -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
+
+FLOORPLAN_FILES := flow/config.mk flow/set_rc.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
+  flow/clock_gates.tcl $(FUNC_SDC)
+PLACE_FILES := flow/scan_stitch.tcl flow/merge_vt.tcl
+CTS_FILES := flow/pre_cts.tcl flow/post_cts.tcl
+
+$(SETUP)/%: %
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+
+# The flow reads the functional constraints with scan_en left open.
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+$(RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+	printf 'set ::flow_scan_free 1\nsource %s\n' $(abspath $(SETUP))/$(FUNC_SDC) > $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan place cts route final
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb $(LAYOUT)/detpost_placed.def
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v $(addprefix $(SETUP)/,$(FLOORPLAN_FILES))
+	rm -f $(RESULTS)/1_synth.* $(RESULTS)/2_*
+	$(ORFS) floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(addprefix $(SETUP)/,$(PLACE_FILES))
+	rm -f $(RESULTS)/3_*
+	$(ORFS) place
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(addprefix $(SETUP)/,$(CTS_FILES))
+	rm -f $(RESULTS)/4_*
+	$(ORFS) cts
+
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	rm -f $(RESULTS)/5_*
+	$(ORFS) route
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/6_*
+	$(ORFS) finish
+
+# The sign-off command and the picture tools read DEF, not the router's database.
+$(LAYOUT)/detpost_%.def: $(LAYOUT)/detpost_%.odb
+	DATABASE=$(abspath $<) DEF=$(abspath $@) $(call router_script,flow/write_def.tcl)
+
+$(LAYOUT)/detpost_placed.odb: $(RESULTS)/3_place.odb
+	cp $< $@
+
+$(LAYOUT)/detpost_routed.odb: $(RESULTS)/5_route.odb
+	cp $< $@
+
+# CHECKS
+.PHONY: check-floorplan check-route early equivalence timing-placed
+timing-placed: $(RESULTS)/3_place.odb
+	DATABASE=$(abspath $<) SDC=$(FUNC_SDC) SET_RC=flow/set_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  REPORT=$(abspath $(LAYOUT))/placed_timing.rpt $(call router_script,flow/report_timing.tcl)
+
+check-floorplan: $(LAYOUT)/detpost_placed.def
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/check_targets.py --def $< --config flow/config.mk \
+	  --chains $(REPORTS)/scan_chains.txt
+
+check-route: $(RESULTS)/5_route.odb
+	DATABASE=$(abspath $<) PENDING=signoff/pending REPORTS=$(abspath $(REPORTS)) SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call router_script,flow/check_route.tcl) | tee $(LAYOUT)/check_route.log
+
+early: $(LAYOUT)/detpost_placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+equivalence: $(RESULTS)/5_route.odb
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/inputs
+	DATABASE=$(abspath $<) NETLIST=$(abspath $(EQUIVALENCE_DIR))/inputs/routed.v REMOVE_PORTS=scan_out \
+	  $(call router_script,flow/write_netlist.tcl)
+	$(call reference,$(EQUIVALENCE_DIR)/inputs/reference.v,$(RTL))
+	$(call equivalence_job,$(EQUIVALENCE_DIR))
+	cd $(realpath $(EQUIVALENCE_DIR)) && $(call prove,job.yaml)
+
+# PICTURES
+# The layout is drawn from the placed DEF; the congestion map shows the edges
+# that global routing left over capacity.
+.PHONY: images
+images: doc/images/detpost_placed.png doc/images/detpost_congestion.png
+
+doc/images/detpost_placed.png: $(LAYOUT)/detpost_placed.def flow/images.tcl
+	mkdir -p $(@D)
+	DEF=$(abspath $<) PICTURE=$(abspath $(LAYOUT))/detpost_placed_full.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/images.tcl
+	convert $(LAYOUT)/detpost_placed_full.png -resize 1200x $@
+
+doc/images/detpost_congestion.png: $(LAYOUT)/detpost_placed.def $(RESULTS)/5_route.odb flow/congestion_map.py
+	mkdir -p $(@D)
+	python3 flow/congestion_map.py $< $(REPORTS)/congestion.rpt $(LAYOUT)/congestion.mvg
+	convert mvg:$(LAYOUT)/congestion.mvg -resize 1200x $@
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, from the
+# functional constraints without the port driver, which the model would
+# otherwise count into every arc.
+VIEWS := $(BUILD)/views
+.PHONY: views
+views: $(VIEWS)/detpost_ss.lib $(VIEWS)/detpost_ff.lib $(VIEWS)/detpost.lef $(VIEWS)/detpost.v \
+  $(VIEWS)/detpost.spef $(VIEWS)/detpost.sdc $(VIEWS)/detpost.gds
+
+$(VIEWS)/detpost_views.sdc: $(FUNC_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/detpost_%.lib: $(RESULTS)/6_final.gds $(VIEWS)/detpost_views.sdc
+	CORNER=$* PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(abspath $(RESULTS)) VIEWS=$(abspath $(VIEWS)) \
+	  SDC=$(abspath $(VIEWS))/detpost_views.sdc $(call router_script,flow/views.tcl)
+
+$(VIEWS)/detpost.lef $(VIEWS)/detpost.v $(VIEWS)/detpost.spef: $(VIEWS)/detpost_ss.lib
+
+$(VIEWS)/detpost.sdc: $(FUNC_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/detpost.gds: $(RESULTS)/6_final.gds
+	cp $< $@
+
+# SIGN-OFF
+.PHONY: ci signoff clean
+# CI runs every check even after one fails, and fails at the end.
+ci:
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci || status=1; \
+	$(MAKE) --keep-going route check-route equivalence early check-floorplan || status=1; \
+	exit $$status
+
+signoff: final views
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) checks
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps $(BUILD)/views $(BUILD)/equivalence

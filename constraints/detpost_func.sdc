@@ -1,0 +1,101 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name core_clk -period 673 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Scan shift is off in functional mode, so every clock gate follows its enable.
+# The layout flow sets flow_scan_free to leave scan_en open, so that the shift
+# paths into the scan inputs of the flip-flops get hold repair as well.
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memories have typical-only views, so they get twice the cells' derate.
+set memories [get_lib_cells -quiet {*/fakeram7_256x256 */fakeram_256x128 */fakeram7_64x256}]
+if {[llength $memories]} {
+  set_timing_derate -early 0.90 -cell_delay $memories
+  set_timing_derate -late 1.10 -cell_delay $memories
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# NPU INGRESS
+set core_outside [at_mean_arrival core_clk]
+set npu_inputs [get_ports {npu_valid npu_sof npu_eof npu_data[*]}]
+set_input_delay {*}$core_outside -max 270 $npu_inputs
+set_input_delay {*}$core_outside -min 0 $npu_inputs
+set_output_delay {*}$core_outside -max 270 [get_ports npu_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports npu_ready]
+
+# DETECTION OUTPUT
+set det_outputs [get_ports {det_valid det_last det_data[*]}]
+set_input_delay {*}$core_outside -max 340 [get_ports det_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports det_ready]
+set_output_delay {*}$core_outside -max 340 $det_outputs
+set_output_delay {*}$core_outside -min 0 $det_outputs
+
+# REGISTER RING
+set ring_outside [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_rst_n ring_in ring_shift ring_update ring_capture}]
+set_input_delay {*}$ring_outside -max 5000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 5000 [get_ports ring_out]
+set_output_delay {*}$ring_outside -min 0 [get_ports ring_out]
+
+# SCAN PORTS
+# The chains carry no data while scan_en is low, and the ports have no budget
+# in this mode. Each scan port is bounded to one core period so that its wire
+# stays short, hold does not apply, and the zero delay on scan_in only gives
+# the timer a start for the bounded path.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay 0 -clock core_clk $scan_inputs
+set_max_delay 673 -ignore_clock_latency -from $scan_inputs
+set_false_path -hold -from $scan_inputs
+set_max_delay 673 -ignore_clock_latency -to $scan_outputs
+set_false_path -hold -to $scan_outputs
+
+# CORE RESET
+# core_rst_n is asynchronous at the port and meets only the first stage of its
+# synchronizer. The bound keeps the wire short, and hold has no meaning there.
+# The zero input delay only gives the timer a start for the bounded path.
+set reset_first_stage [get_pins {u_clkrst.u_rst_sync.first_stage*/D}]
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_max_delay 673 -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_first_stage
+set_false_path -hold -from [get_ports core_rst_n] -to $reset_first_stage
+
+# CONFIGURATION HANDSHAKE
+# req leaves the ring domain into a two-stage synchronizer on core_clk. One
+# core period bounds the wire so that the synchronizer keeps its settling time.
+set req_first_stage [get_pins {u_ring.u_req_sync.first_stage*/D}]
+set_max_delay 673 -ignore_clock_latency -from [get_pins {u_ring.req*/CLK}] -to $req_first_stage
+set_false_path -hold -from [get_pins {u_ring.req*/CLK}] -to $req_first_stage
+
+# ack returns from the core into a two-stage synchronizer on ring_clk, with the
+# same bound as req.
+set ack_first_stage [get_pins {u_ring.u_ack_sync.first_stage*/D}]
+set_max_delay 673 -ignore_clock_latency -from [get_pins {u_ring.ack*/CLK}] -to $ack_first_stage
+set_false_path -hold -from [get_pins {u_ring.ack*/CLK}] -to $ack_first_stage
+
+# The staging copy loads the hold register only once the synchronized req is
+# high, at least two core cycles after hold last changed, and hold stays still
+# until ack has come back. One core period bounds the copy well inside that.
+set hold_bits [get_pins {u_ring.hold[*]*/CLK}]
+set staging_bits [get_pins {u_ring.stage_cfg[*]*/D}]
+set_max_delay 673 -ignore_clock_latency -from $hold_bits -to $staging_bits
+set_false_path -hold -from $hold_bits -to $staging_bits
