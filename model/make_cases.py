@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 import detpost_model as model
-from detpost_model import Anchor, Beat, Config
+from detpost_model import Anchor, Beat, Config, Survivor
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -187,6 +187,99 @@ def first_beat():
     return cfg, beats
 
 
+def origin_ends(cfg, level):
+    """Box ends reachable while the other corner clamps to 0, with their size and
+    centre offsets. Anchor 0 of a level stands for every square anchor there."""
+    ends = {}
+    for size in range(-128, 128):
+        half = cfg.anchor_w[3 * level] * model.size_factor(cfg, size)
+        for shift in range(-128, 128):
+            centre = (128 + shift * cfg.center_scale) * cfg.stride[level]
+            low = model.clamp(model.rne(128 * centre - half, 11), 16 * cfg.img_w)
+            high = model.clamp(model.rne(128 * centre + half, 11), 16 * cfg.img_w)
+            if low == 0 and high > 0:
+                ends.setdefault(high, (size, shift))
+    return ends
+
+
+def boundary_pair(sizes, scale, bit, past, generator, tries=60):
+    """Two boxes at the origin, the smaller inside the larger, whose intersection
+    is sarea(large) + sarea(small) + past, and the larger of area 2^bit to
+    2^(bit+1)-1. Of the pairs found, the one whose sarea lies nearest a
+    rounding tie is taken, so that a small error in sarea also shows."""
+    known = set(sizes)
+    best = None
+    for _ in range(tries):
+        width = generator.choice(sizes)
+        low = -(-(1 << bit) // width)
+        high = ((2 << bit) - 1) // width
+        heights = [size for size in sizes if low <= size <= high]
+        if not heights:
+            continue
+        height = generator.choice(heights)
+        area = width * height
+        # intersection - sarea(small) rises by 0 or 1 with the small area
+        target = model.rne(area * scale, 16) + past
+        guess = target * 65536 // (65536 - scale)
+        for small in range(max(1, guess - 2), guess + 3):
+            if small - model.rne(small * scale, 16) != target:
+                continue
+            for inner in sizes:
+                if inner > width:
+                    break
+                if small % inner or small // inner not in known or small // inner > height:
+                    continue
+                tie = min(abs((area * scale & 0xFFFF) - 0x8000), abs((small * scale & 0xFFFF) - 0x8000))
+                if best is None or tie < best[0]:
+                    best = (tie, (width, height), (inner, small // inner))
+    return None if best is None else best[1:]
+
+
+def nms_boundary():
+    # Every box has its top left corner clamped to the origin, so the centre
+    # offset moves the far corner one step at a time and any end is reachable.
+    sides = [4] * 3 + [128] * 3 + [4095] * 3
+    cfg = Config(grid_w=[1, 1, 1], grid_h=[1, 1, 1], stride=[16] * 3, thr=[0] * 8,
+                 anchor_w=sides, anchor_h=sides, center_scale=1, size_scale=4,
+                 img_w=4095, img_h=4095)
+    scale = model.iou_scale(cfg.iou_thr)
+    generator = random.Random(22)
+    pairs = []
+    for level in range(3):
+        ends = origin_ends(cfg, level)
+        sizes = sorted(ends)
+        found = []
+        for bit in range(32):
+            if (2 << bit) <= sizes[0] ** 2 or (1 << bit) > sizes[-1] ** 2:
+                continue
+            for past in (0, 1):
+                pair = boundary_pair(sizes, scale, bit, past, generator)
+                if pair is not None:
+                    found.append((past, [ends[side] for box in pair for side in box]))
+        pairs.append(found)
+
+    beats = []
+    quiet = Anchor((-128,) * 8)
+    for frame in range(max(len(found) for found in pairs)):
+        anchors = [quiet] * 9
+        for level, found in enumerate(pairs):
+            if frame >= len(found):
+                continue
+            past, ((dw0, dx0), (dh0, dy0), (dw1, dx1), (dh1, dy1)) = found[frame]
+            cls = (3 * frame + level) % 8
+            lead = (frame + level) % 2
+            boxes = [single(cls, 100 - 10 * lead, dx=dx0, dy=dy0, dw=dw0, dh=dh0),
+                     single(cls, 90 + 10 * lead, dx=dx1, dy=dy1, dw=dw1, dh=dh1)]
+            large, small = (model.decode(cfg, Survivor(0, (level << 19) | a, cls, 0, box.dx, box.dy,
+                                                       box.dw, box.dh), scale)
+                            for a, box in enumerate(boxes))
+            if model.intersection(large, small) - large.sarea - small.sarea != past:
+                raise AssertionError(f"pair {frame} of level {level} is off the limit")
+            anchors[3 * level:3 * level + 2] = boxes
+        beats += model.frame_beats(padded(anchors, Anchor((127,) * 8)))
+    return cfg, beats
+
+
 CASES = (
     ("ties", ties, "Equal logits across classes and anchors, so the order falls to the anchor "
      "number and the class to the lower number. K cuts inside a group of equal keys, and "
@@ -207,6 +300,10 @@ CASES = (
     ("first_beat", first_beat, "Thresholds that decide each anchor of beat 0 otherwise than "
      "the reset values, behind stray beats. The configuration must be loaded before the first "
      "frame."),
+    ("nms_boundary", nms_boundary, "Pairs of boxes of one class, one inside the other, whose "
+     "intersection equals sarea(a) + sarea(b), so both are kept, or exceeds it by one, so one is "
+     "suppressed. The larger boxes have areas from 1 to 2^32 - 1, and for each size the pair with "
+     "an sarea nearest a rounding tie is used."),
 )
 
 

@@ -364,6 +364,7 @@ package detpost_ref_pkg;
 
     out_t expected[$];
     frame_notes notes[$];                  // one entry a frame with records still expected
+    int rate_cycles[$];                    // NMS rate sum of each of those frames
 
     // results of the last finished frame
     int frames_done;
@@ -388,6 +389,7 @@ package detpost_ref_pkg;
     function void flush();
       expected.delete();
       notes.delete();
+      rate_cycles.delete();
     endfunction
 
     function string note(int pointer);
@@ -399,6 +401,8 @@ package detpost_ref_pkg;
     function void summary_taken();
       if (notes.size() > 0)
         void'(notes.pop_front());
+      if (rate_cycles.size() > 0)
+        void'(rate_cycles.pop_front());
     endfunction
 
     function void start(cfg_t staging);
@@ -527,6 +531,7 @@ package detpost_ref_pkg;
         end
       end
       notes.push_back(frame_note);
+      rate_cycles.push_back(rate);
 
       summary = '0;
       summary[15:0] = 16'(kept.size());

@@ -30,6 +30,7 @@ module detpost_tb;
   import detpost_stim_pkg::*;
 
   localparam int SORT_WIDTH = 16;        // width of the design this bench measures
+  localparam int DECISION_CYCLES = 10;   // NMS decision bound after issue
 
   detpost_pins pins ();
 
@@ -141,6 +142,13 @@ module detpost_tb;
     real summary_time_ns;
     bit first_record_pending;
 
+    // NMS rate of frames that leave with det_ready high throughout
+    bit rate_open;
+    bit rate_ready;
+    longint rate_first_cycle;
+    int rate_frames;
+    int rate_worst;
+
     function new(virtual detpost_pins bench_pins, real period, string name, int unsigned run_seed);
       pins = bench_pins;
       period_ns = period;
@@ -190,6 +198,11 @@ module detpost_tb;
       summary_cycle = 0;
       summary_time_ns = 0.0;
       first_record_pending = 0;
+      rate_open = 0;
+      rate_ready = 0;
+      rate_first_cycle = 0;
+      rate_frames = 0;
+      rate_worst = -1000000;
 
       core_rst_n = 1'b0;
       core_rst_port = 1'b0;
@@ -248,6 +261,19 @@ module detpost_tb;
     endfunction
 
     // CORE RESET WINDOW
+    function void flush_for_reset();
+      if (frame_records != 0)
+        frames_out++;
+      frame_records = 0;
+      model.flush();
+      eof_cycles.delete();
+      ready_due = 0;
+      case_q.delete();
+      held = 0;
+      rate_open = 0;
+      reset_flushed = 1;
+    endfunction
+
     // The port reset passes two synchronizer flip-flops before the synchronous
     // resets act, so outputs are judged as in reset from the fourth edge after
     // the fall to the second edge after the rise.
@@ -260,22 +286,17 @@ module detpost_tb;
             fail("npu_ready not low during core reset");
           if (pins.det_valid !== 1'b0)
             fail("det_valid not low during core reset");
-          if (!reset_flushed) begin
-            if (frame_records != 0)
-              frames_out++;
-            frame_records = 0;
-            model.flush();
-            eof_cycles.delete();
-            ready_due = 0;
-            case_q.delete();
-            held = 0;
-            reset_flushed = 1;
-          end
+          if (!reset_flushed)
+            flush_for_reset();
         end
         return;
       end
       if (!after_reset)
         return;
+      // A reset of three cycles or fewer ends before the window above opens,
+      // so the records it dropped are flushed here.
+      if (!reset_flushed)
+        flush_for_reset();
       if (edges <= 2) begin
         if (pins.npu_ready !== 1'b0)
           fail("npu_ready high before the core left reset");
@@ -334,7 +355,13 @@ module detpost_tb;
         if (!record[128])
           $display("    model on pointer %0d: %s", record[116:105], model.note(int'(record[116:105])));
       end
+      if (!expected[128] && expected[125]) begin
+        rate_open = 1;
+        rate_ready = seen == cycle;
+        rate_first_cycle = seen;
+      end
       if (expected[128]) begin
+        check_rate(seen);
         model.summary_taken();
         if (eof_cycles.size() > 0 && ready_high_cycle <= eof_cycles.pop_front())
           ready_due = cycle + 4;
@@ -366,12 +393,35 @@ module detpost_tb;
       end
     endfunction
 
+    // From the first detection to the summary NMS takes one candidate per
+    // max(1, ceil(kept/4)) cycles, which the model sums, plus the decision
+    // bound. Only frames that leave with det_ready high are timed.
+    function void check_rate(longint seen);
+      int excess;
+      if (!rate_open || model.rate_cycles.size() == 0) begin
+        rate_open = 0;
+        return;
+      end
+      rate_open = 0;
+      if (!rate_ready)
+        return;
+      excess = int'(seen - rate_first_cycle) - DECISION_CYCLES - model.rate_cycles[0];
+      rate_frames++;
+      if (excess > rate_worst)
+        rate_worst = excess;
+      if (excess > 0)
+        fail($sformatf("NMS took %0d cycles from the first detection to the summary, %0d over the rate",
+                       seen - rate_first_cycle, excess));
+    endfunction
+
     function void egress_step();
       bit ready;
       logic [128:0] record;
       longint edges;
       ready = next_ready();
       det_ready = ready;
+      if (!ready)
+        rate_ready = 0;
       record = {pins.det_last, pins.det_data};
       edges = cycle - reset_change_cycle;
       if (!released || (core_rst_port !== 1'b1 && edges >= 4) || (after_reset && edges <= 2)) begin
@@ -811,7 +861,7 @@ module detpost_tb;
       $display("FIGURE survivors %0d", model.last_stored);
       $display("FIGURE ingress_stall_cycles %0d", stall_cycles);
       $display("FIGURE topk_cycles %0d", first_record_cycle - eof_cycle);
-      $display("FIGURE nms_excess_cycles %0d", first_to_summary - 10 - model.last_rate_cycles);
+      $display("FIGURE nms_excess_cycles %0d", first_to_summary - DECISION_CYCLES - model.last_rate_cycles);
       $display("FIGURE busy_end_ns %0d", longint'($ceil(summary_time_ns)));
       $display("FIGURE idle_end_ns %0d", longint'($floor(idle_end)));
     endtask
@@ -1024,6 +1074,27 @@ module detpost_tb;
       run_frame(frame, 0, 0);
       if (model.last_stored != 2 || model.last_detections != 1)
         fail("identical boxes do not give one detection in the model");
+
+      // four boxes of four classes are kept, then 60 copies of them are
+      // suppressed at four kept boxes, one a cycle
+      step("suppressions at four kept");
+      first = small_cfg(16, 4, 0, 0, 0, 0);
+      for (int c = 0; c < 8; c++)
+        first = set_thr(first, c, 0);
+      first = set_field(first, F_CENTER_SCALE, 8, 64);
+      ring_write(first);
+      frame = new(rng, first);
+      frame.survive_permille = 0;
+      for (int c = 0; c < 4; c++)
+        for (int x = 0; x < 16; x++) begin
+          logic [95:0] lane;
+          lane = {24'h0, 8'(4 * (15 - x)), 64'h8080_8080_8080_8080};
+          lane[8 * c +: 8] = x == 15 ? 8'd100 : 8'd50;
+          frame.objects[frame.anchor_of(0, x, c, 0)] = lane;
+        end
+      run_frame(frame, 0, 0);
+      if (model.last_candidates != 64 || model.last_detections != 4)
+        fail("copies of four boxes do not give four detections in the model");
 
       // R2: an update lands while a frame is in ingress; the frame keeps its copy
       step("update during ingress");
@@ -1317,6 +1388,20 @@ module detpost_tb;
       probe_default();
       ready_mode = 0;
 
+      // A reset of three cycles during the first NMS decisions, then the same
+      // frame again. So few edges leave part of any decision pipeline that
+      // missed the reset in place, and its stale entries would meet the
+      // replayed boxes.
+      step("short core reset in NMS");
+      ring_write(big);
+      frame = busy_scene(big, 200, 30);
+      push_frame(frame, frame_beats(big), 0, 0);
+      wait_records(1);
+      core_reset(2);
+      wait_ready_back();
+      ring_write(big);
+      run_frame(frame, 0, 0);
+
       // a beat on the first edge with npu_ready high after a reset mid-frame
       step("sof on first ready edge");
       ring_write(one);
@@ -1493,7 +1578,8 @@ module detpost_tb;
     // R1 (kept256), R2 (zero_survivors), R3 and R4 (first_beat)
     task test_cases();
       string names[$] = '{"ties", "clamp", "scales_zero", "zero_survivors", "topk_zero", "kept256",
-                          "errors_short", "errors_long", "errors_sof", "overflow", "first_beat"};
+                          "errors_short", "errors_long", "errors_sof", "overflow", "first_beat",
+                          "nms_boundary"};
       ready_mode = 1;
       ready_percent = 70;
       foreach (names[i])
@@ -1564,6 +1650,8 @@ module detpost_tb;
         fail("work left at the end of the run");
       $display("detpost_tb: %0d frames, %0d beats, %0d records, %0d updates",
                model.frames_done, beats_accepted, records_taken, updates);
+      if (rate_frames > 0)
+        $display("detpost_tb: NMS rate timed on %0d frames, worst excess %0d cycles", rate_frames, rate_worst);
       if (errors == 0)
         $display("BENCH PASS");
       else
