@@ -31,7 +31,7 @@ R5        Two compare-exchange stages a cycle need about  H     Sorter at one st
           600 to 840 ps against 460 to 500.                     merge loop spreads five stages over four
                                                                 cycles with SLVT there.
 R6        A closed gate passes no reset edge: a reset     H     Each domain's reset is in every gate enable of  ``resets``; four-state reset simulation
-          while idle left ``npu_ready`` high and                that domain.                                    (``signoff/reset_check``)
+          while idle left ``npu_ready`` high and                that domain.                                    (``make reset-check``)
           ``det_valid`` random.
 R7        A toggle handshake read a ring reset after an   H     Four-phase level handshake. A ring reset alone  ``resets`` (after odd and even numbers of
           odd number of updates as a new request and            never changes the active copy; a core reset     updates, and during a transfer)

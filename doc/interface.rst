@@ -366,16 +366,16 @@ and the core lowers ``ack`` when it sees ``req`` low.
 Order where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=====================================  ==========================================================
-meeting                                outcome
-=====================================  ==========================================================
-two ring commands on one edge          priority capture, update, shift
-update while a transfer is in progress refused, ``refused`` set, hold unchanged
-transfer while a frame is in flight    staging changes, the frame keeps its active copy
-frame start and transfer in one cycle  the frame takes the staging copy as it was before the copy
-record store write and read            never together: the phases of a frame do not overlap
-egress FIFO full                       NMS stalls; no record is lost or reordered
-=====================================  ==========================================================
+======================================  ==========================================================
+meeting                                 outcome
+======================================  ==========================================================
+two ring commands on one edge           priority capture, update, shift
+update while a transfer is in progress  refused, ``refused`` set, hold unchanged
+transfer while a frame is in flight     staging changes, the frame keeps its active copy
+frame start and transfer in one cycle   the frame takes the staging copy as it was before the copy
+record store write and read             never together: the phases of a frame do not overlap
+egress FIFO full                        NMS stalls; no record is lost or reordered
+======================================  ==========================================================
 
 Scan
 ----

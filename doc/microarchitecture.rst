@@ -9,24 +9,23 @@ the candidate format are in ``rtl/detpost_pkg.sv``.
 Hierarchy
 ---------
 
-=============  ================  =========  ====================================================
-instance       module            clock      contents
-=============  ================  =========  ====================================================
-u_clkrst       detpost_clkrst    all        reset synchronizer, every clock gate
-u_ring         detpost_ring      ring, core chain, hold register, handshake, staging copy
-u_ctrl         detpost_ctrl      core       frame phases, active configuration, gate enables
-u_ingress      detpost_ingress   free, in,  acceptance, input register, thresholds, compactor
-                                 core
-u_records      record_store      core       4 x sram_256x256 (fakeram7_256x256)
-u_sorter       detpost_sorter    sort       16-key bitonic sorter
-u_merge        detpost_merge     merge      32-key bitonic merger, pass control, buffer muxes
-u_buf_a        run_buffer        core       4 x sram_256x128 (fakeram_256x128)
-u_buf_b        run_buffer        core       4 x sram_256x128
-u_decode       detpost_decode    post       score, factors, corners, areas
-u_nms          detpost_nms       post       IoU banks, kept rows, decisions
-u_kept         kept_store        core       2 x sram_64x256 (fakeram7_64x256)
-u_egress       detpost_egress    core       output FIFO, first flag
-=============  ================  =========  ====================================================
+=========  ===============  ==============  =================================================
+instance   module           clock           contents
+=========  ===============  ==============  =================================================
+u_clkrst   detpost_clkrst   all             reset synchronizer, every clock gate
+u_ring     detpost_ring     ring, core      chain, hold register, handshake, staging copy
+u_ctrl     detpost_ctrl     core            frame phases, active configuration, gate enables
+u_ingress  detpost_ingress  free, in, core  acceptance, input register, thresholds, compactor
+u_records  record_store     core            4 x sram_256x256 (fakeram7_256x256)
+u_sorter   detpost_sorter   sort            16-key bitonic sorter
+u_merge    detpost_merge    merge           32-key bitonic merger, pass control, buffer muxes
+u_buf_a    run_buffer       core            4 x sram_256x128 (fakeram_256x128)
+u_buf_b    run_buffer       core            4 x sram_256x128
+u_decode   detpost_decode   post            score, factors, corners, areas
+u_nms      detpost_nms      post            IoU banks, kept rows, decisions
+u_kept     kept_store       core            2 x sram_64x256 (fakeram7_64x256)
+u_egress   detpost_egress   core            output FIFO, first flag
+=========  ===============  ==============  =================================================
 
 Inside each memory group the wrapper instances are ``g_bank[b].u_sram``
 (record store), ``g_col[c].u_sram`` (run buffers) and ``g_half[h].u_sram``

@@ -33,14 +33,14 @@ One frame is in the block at a time, in three phases.
 Memories
 --------
 
-=============  =================  =====  =====================================  ==========
-store          macro              count  organisation                           size (um)
-=============  =================  =====  =====================================  ==========
-record store   fakeram7_256x256   4      4 records a row, bank = pointer[11:10]  33.25 x 84
-run buffer A   fakeram_256x128    4      16 keys of 20 bits a row               16.72 x 84
-run buffer B   fakeram_256x128    4      16 keys of 20 bits a row               16.72 x 84
-kept store     fakeram7_64x256    2      4 boxes of 128 bits a row              33.25 x 46.8
-=============  =================  =====  =====================================  ==========
+=============  =================  =====  =======================================  ============
+store          macro              count  organisation                             size (um)
+=============  =================  =====  =======================================  ============
+record store   fakeram7_256x256   4      4 records a row, bank = pointer[11:10]   33.25 x 84
+run buffer A   fakeram_256x128    4      16 keys of 20 bits a row                 16.72 x 84
+run buffer B   fakeram_256x128    4      16 keys of 20 bits a row                 16.72 x 84
+kept store     fakeram7_64x256    2      4 boxes of 128 bits a row                33.25 x 46.8
+=============  =================  =====  =======================================  ============
 
 Every macro is single-port and sits behind a wrapper. Writes and reads of
 one macro never meet, because the record store is written only in
@@ -100,9 +100,14 @@ NMS
 ~~~
 
 A candidate takes ``max(1, ceil(kept/4))`` cycles in the main bank of
-four IoU units, one kept-store row a cycle. With at most 256 kept boxes a
-frame needs at most about ``64 x 1,024`` cycles in the worst case, still
-under 1% of the frame slot.
+four IoU units, one kept-store row a cycle. A row takes five stages
+(read, compare, two product stages, sum and decision), so a candidate is
+decided five cycles after its last row and the hazard bank, which
+compares it with the older candidates still undecided, needs four units.
+A one-row candidate is decided five cycles after issue, inside the
+10-cycle bound. With at most 256 kept boxes a frame needs at most about
+``64 x 1,024`` cycles in the worst case, still under 1% of the frame
+slot.
 
 Timing budget
 -------------
@@ -190,11 +195,14 @@ The IoU scale ``t/(1+t)`` is derived from the active ``iou_thr`` by a
 Floorplan
 ---------
 
-The core is a 2:1 rectangle with its long edges north and south. With
-25,520 um\ :sup:`2` of macros and about 14,000 um\ :sup:`2` of cells at
-56% utilization the core is about 376 x 188 um. The outline is fixed at
-RTL freeze from the synthesized area, and the figures in the README come
-from that outline.
+The core is a 2:1 rectangle with its long edges north and south. The
+first estimate, 25,520 um\ :sup:`2` of macros and about 14,000 um\ :sup:`2`
+of cells at 56%, gave about 376 x 188 um. The first synthesis gave
+11,734 um\ :sup:`2` of cells, about 13,043 um\ :sup:`2` once the flip-flops
+are swapped for scan flip-flops. With the macros that is 38,563
+um\ :sup:`2`, which needs 68,862 um\ :sup:`2` at 56%. The core height is
+snapped to 2.16 um, a whole number of rows and of M4 tracks, which gives a
+core of 371.52 x 185.76 um (55.9% full) in a die of 375.84 x 190.08 um.
 
 Every signal pin of a macro is on its long side on M4, facing west in R0
 and east in MY. The macros stand in back-to-back pairs, and every pin
@@ -210,10 +218,14 @@ south                      8 channel, four run-buffer pairs with  195
                            15 channels between, 8 channel
 =========================  =====================================  =======
 
-The north row is 6 x 33.25 + 15 + 30 + 15 + 15 + 15 = 290 um and the south row 8 x 16.72 + 8 + 3 x 15 + 8 = 195 um,
-so both fit within 376 um, but not side by side, which is why the rows
-overlap in x. The macros are 84 um high, so the two rows leave a band of
-about 20 um between them.
+The north row is 6 x 33.25 + 15 + 30 + 15 + 15 + 15 = 290 um and the
+south row 8 x 16.72 + 8 + 3 x 15 + 8 = 195 um, so both fit within the
+371.52 um core, but not side by side, which is why the rows overlap in x.
+As placed, the north row takes 289.14 um and leaves an 82.38 um column
+for ingress on the west, and the south row takes 194.94 um from
+x = 178.52 um to the east edge (from the centre it would overrun the
+edge by 1.7 um). The macros are 84 um high, so the rows leave a band of
+17.52 um between them.
 
 * North row, west to east: the record store (two pairs), then the kept
   store pair.

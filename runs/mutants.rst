@@ -1,0 +1,46 @@
+Mutants: survivors answered
+===========================
+
+The first mutant run on the passing bench caught 26 of 30 mutants over
+all modules and 17 of 20 in control logic, above the bars of 85% and 70%,
+and left seven survivors. Each was read against the RTL and either
+answered with a test or shown to change nothing at the ports.
+
+====  =================================================  ===================================================
+id    mutant                                             outcome
+====  =================================================  ===================================================
+1     sorter, bit 2 of ``p - fill`` stuck at 0           not visible: it only writes slot 15 of a group while
+                                                         that slot is marked invalid, and invalid lanes are
+                                                         never read
+2     egress, ``~empty`` inverted in ``egress_busy``     not visible: clock power only; gone since the gate
+                                                         enables became flip-flops
+3     control, reset value of ``phase`` bit 0            not visible: the root and sort gates stay open until
+                                                         the first frame, which runs as before
+4     decoder, ``area_16[12]`` stuck at 1 in sarea       caught by ``errors`` (table sweep) and by the new
+                                                         ``nms_boundary`` case
+5     NMS, ``kept == 4`` stuck at 0                      caught by the new rate check (``random`` seed 2, 47
+                                                         cycles over) and the ``config`` step with four kept
+6     NMS, lost reset of ``tail_valid``                  caught by the new ``resets`` step: a 3-cycle core
+                                                         reset during the first NMS decisions, then the same
+                                                         frame again
+7     record store, ``~rs_we`` stuck at 1 in a read      not visible: writes and reads never meet, because
+                                                         the frame phases do not overlap
+====  =================================================  ===================================================
+
+The new tests:
+
+* The bench fails a frame whose time from the first detection to the
+  summary, minus 10, minus the sum of ``max(1, ceil(kept/4))`` over its
+  candidates, is above zero, wherever ``det_ready`` stayed high. The
+  worst frame on the RTL is at -7 cycles.
+* ``tests/cases/nms_boundary`` holds 74 same-class pairs, one box inside
+  the other, whose intersection equals the sum of the scaled areas (both
+  kept) or exceeds it by one (one suppressed), with areas from 1 to
+  2^32 - 1.
+
+After the change to the gate enables the draw moved. The second run
+caught 27 of 30 and 18 of 20. Its survivors are 1, 3, 7 and two new
+ones, each changing only clock power: ``write_ptr[0]`` stuck at 0 in the
+egress busy flag's next value, and the root enable's ``in_valid |
+core_busy`` stuck at 1. No test at the ports can see clock power, so
+these stay as survivors.
