@@ -47,7 +47,8 @@ module detpost_ctrl
   phase_t phase;
   phase_t phase_next;
   logic [10:0] topk_field;
-  logic [10:0] candidates;
+  logic [10:0] candidates;     // min(K, survivors), registered
+  logic no_candidates;
   logic [8:0] detection_count;
   logic core_busy;
 
@@ -64,7 +65,15 @@ module detpost_ctrl
   assign topk_field = active_cfg[CFG_TOPK +: 11];
   assign topk = topk_field[10] ? 11'(MAX_TOPK) : topk_field;
   assign n_keys = survivors;
-  assign candidates = (survivors < 13'(topk)) ? survivors[10:0] : topk;
+
+  // The survivor count is final in the ingress_done cycle and K does not
+  // change within a frame. The SORT phase therefore decides from flip-flops
+  // loaded a cycle earlier, which keeps the compare off the phase and gate
+  // enable paths.
+  always_ff @(posedge clk) begin
+    candidates <= (survivors < 13'(topk)) ? survivors[10:0] : topk;
+    no_candidates <= (survivors == '0) || (topk_field == '0);
+  end
 
   // PHASES
   always_comb begin
@@ -83,7 +92,7 @@ module detpost_ctrl
       // A frame with no candidates (K = 0 or no survivors) skips merge and decode.
       SORT: begin
         if (sort_done) begin
-          phase_next = (candidates == '0) ? SUMMARY : MERGE;
+          phase_next = no_candidates ? SUMMARY : MERGE;
         end
       end
       MERGE: begin

@@ -151,6 +151,7 @@ module detpost_ingress
   // A lane past the last anchor of the frame is dropped before the last
   // register, so the compactor starts from flip-flops.
   logic [3:0] lane_pass;
+  logic [3:0] lane_pass_next;
   logic [2:0] lane_class [4];
   logic [7:0] lane_logit [4];
   logic [31:0] lane_offsets [4];
@@ -162,24 +163,40 @@ module detpost_ingress
       .thr(cfg[CFG_THR +: 64]),
       .keep(s3_valid & lane_in_frame[i]),
       .pass(lane_pass[i]),
+      .pass_next(lane_pass_next[i]),
       .cls(lane_class[i]),
       .logit(lane_logit[i]),
       .offsets(lane_offsets[i])
     );
   end
 
+  // BEAT COUNTS
+  // The lane prefixes and the beat total load from the inputs of the pass
+  // bits, so the counters and the compactor start from small flip-flops
+  // rather than from the heavily loaded pass bits.
+  logic [1:0] prefix [4];
+  logic [2:0] total;
+
+  assign prefix[0] = '0;
+
+  always_ff @(posedge clk_core) begin
+    prefix[1] <= 2'(lane_pass_next[0]);
+    prefix[2] <= 2'(lane_pass_next[0]) + 2'(lane_pass_next[1]);
+    prefix[3] <= 2'(lane_pass_next[0]) + 2'(lane_pass_next[1]) + 2'(lane_pass_next[2]);
+    total <= 3'(lane_pass_next[0]) + 3'(lane_pass_next[1]) + 3'(lane_pass_next[2]) + 3'(lane_pass_next[3]);
+  end
+
   // COMPACTION
   // Survivor n goes to bank n[11:10], row n[9:2], slot n[1:0]. A beat fills
   // the open row from its slot onward and may start the next row.
   logic [63:0] record [4];
-  logic [1:0] prefix [4];
-  logic [2:0] total;
   logic [2:0] dest [4];
   logic [3:0] stored;
   logic [2:0] stored_count;
   logic [1:0] base_slot;
   logic full;
   logic near_full;
+  logic [2:0] room;
   logic row_done;
   logic [3:0] slot_new;
   logic [63:0] slot_record [4];
@@ -189,24 +206,28 @@ module detpost_ingress
   assign full = survivors[12];
   assign near_full = &survivors[11:2];
 
+  // Only the open row can take survivors once 4,092 are stored.
+  always_comb begin
+    if (full) begin
+      room = '0;
+    end else if (near_full) begin
+      room = 3'd4 - 3'(base_slot);
+    end else begin
+      room = 3'd4;
+    end
+  end
+
+  assign stored_count = (total > room) ? room : total;
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       record[i] = {lane_offsets[i], lane_logit[i], lane_class[i], lane_position[21*i +: 21]};
     end
 
-    prefix[0] = '0;
-    for (int i = 1; i < 4; i++) begin
-      prefix[i] = prefix[i-1] + 2'(lane_pass[i-1]);
-    end
-    total = 3'(prefix[3]) + 3'(lane_pass[3]);
-
-    // Only the open row can take survivors once 4,092 are stored.
-    stored_count = '0;
     row_done = 1'b0;
     for (int i = 0; i < 4; i++) begin
       dest[i] = 3'(base_slot) + 3'(prefix[i]);
-      stored[i] = lane_pass[i] & ~full & (~near_full | ~dest[i][2]);
-      stored_count = stored_count + 3'(stored[i]);
+      stored[i] = lane_pass[i] & (3'(prefix[i]) < room);
       row_done = row_done | (stored[i] & (dest[i] == 3'd3));
     end
 

@@ -5,6 +5,7 @@ module ingress_classify (
   input  logic [63:0] thr,
   input  logic        keep,
   output logic        pass,
+  output logic        pass_next,  // input of the pass register
   output logic [2:0]  cls,
   output logic [7:0]  logit,
   output logic [31:0] offsets
@@ -73,8 +74,10 @@ module ingress_classify (
     end
   end
 
+  assign pass_next = keep & (|pair_pass);
+
   always_ff @(posedge clk) begin
-    pass <= keep & (|pair_pass);
+    pass <= pass_next;
     cls <= best_class;
     logit <= best_logit;
     offsets <= pair_offsets;
