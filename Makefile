@@ -60,6 +60,7 @@ LAYOUT := $(BUILD)/flow
 SETUP := $(LAYOUT)/setup
 RESULTS := $(LAYOUT)/results/asap7/detpost/base
 REPORTS := $(LAYOUT)/reports/asap7/detpost/base
+LOGS := $(LAYOUT)/logs/asap7/detpost/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(SETUP))/flow/config.mk \
   WORK_HOME=$(abspath $(LAYOUT)) OPENROAD_EXE=$(ROUTER) NUM_CORES=8 \
   SYNTH_NETLIST_FILES=$(abspath $(RESULTS))/1_2_yosys.v \
@@ -67,8 +68,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 
 FLOORPLAN_FILES := flow/config.mk flow/set_rc.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl \
   flow/clock_gates.tcl $(FUNC_SDC)
-PLACE_FILES := flow/scan_stitch.tcl flow/merge_vt.tcl
+PLACE_FILES := flow/scan_stitch.tcl flow/place_repair.tcl flow/merge_vt.tcl
 CTS_FILES := flow/pre_cts.tcl flow/post_cts.tcl
+ECO_FILES := flow/eco_hold.tcl flow/set_rc.tcl $(FUNC_SDC)
 
 $(SETUP)/%: %
 	@mkdir -p $(@D)
@@ -100,9 +102,23 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(addprefix $(SETUP)/,$(CTS_FILES))
 	rm -f $(RESULTS)/4_*
 	$(ORFS) cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb
 	rm -f $(RESULTS)/5_*
-	$(ORFS) route
+	$(ORFS) $(abspath $@)
+
+# HOLD ECO
+# Hold that the extracted routes still miss is repaired on the routed database,
+# which then stands as the routed stage for the checks and the final stage.
+# The margin is kept at both corners, and the repair bars the cells that the
+# flow bars. Small setup misses are sized away in the same round.
+ECO_HOLD_MARGIN := 5
+FLOW_DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config.mk)
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(addprefix $(SETUP)/,$(ECO_FILES))
+	mkdir -p $(LOGS)
+	DATABASE=$(abspath $<) OUTPUT=$(abspath $@) SDC=$(abspath $(SETUP))/$(FUNC_SDC) \
+	  SPEF=$(abspath $(RESULTS))/5_route.spef REPORTS=$(abspath $(REPORTS)) HOLD_MARGIN=$(ECO_HOLD_MARGIN) NUM_CORES=8 \
+	  DONT_USE_CELLS='$(FLOW_DONT_USE)' SET_RC=$(abspath $(SETUP))/flow/set_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call router_script,$(SETUP)/flow/eco_hold.tcl) 2>&1 | tee $(LOGS)/5_4_eco_hold.log
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	rm -f $(RESULTS)/6_*
@@ -130,7 +146,7 @@ check-floorplan: $(LAYOUT)/detpost_placed.def
 
 check-route: $(RESULTS)/5_route.odb
 	DATABASE=$(abspath $<) PENDING=signoff/pending REPORTS=$(abspath $(REPORTS)) SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(call router_script,flow/check_route.tcl) | tee $(LAYOUT)/check_route.log
+	  SPEF=$(abspath $(LAYOUT))/check_route.spef $(call router_script,flow/check_route.tcl) | tee $(LAYOUT)/check_route.log
 
 early: $(LAYOUT)/detpost_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
@@ -142,24 +158,24 @@ equivalence: $(RESULTS)/5_route.odb
 	  $(call router_script,flow/write_netlist.tcl)
 	$(call reference,$(EQUIVALENCE_DIR)/inputs/reference.v,$(RTL))
 	$(call equivalence_job,$(EQUIVALENCE_DIR))
-	cd $(realpath $(EQUIVALENCE_DIR)) && $(call prove,job.yaml)
+	cd "$$(realpath $(EQUIVALENCE_DIR))" && $(call prove,job.yaml)
 
 # PICTURES
-# The layout is drawn from the placed DEF; the congestion map shows the edges
-# that global routing left over capacity.
+# The layout is drawn from the final DEF with the cells and without the wires;
+# the congestion map shows the edges that global routing left over capacity.
 .PHONY: images
 images: doc/images/detpost_placed.png doc/images/detpost_congestion.png
 
-doc/images/detpost_placed.png: $(LAYOUT)/detpost_placed.def flow/images.tcl
+doc/images/detpost_placed.png: $(RESULTS)/6_final.gds flow/images.tcl
 	mkdir -p $(@D)
-	DEF=$(abspath $<) PICTURE=$(abspath $(LAYOUT))/detpost_placed_full.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	DEF=$(abspath $(RESULTS))/6_final.def PICTURE=$(abspath $(LAYOUT))/detpost_final_full.png PLATFORM_DIR=$(PLATFORM_DIR) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/images.tcl
-	convert $(LAYOUT)/detpost_placed_full.png -resize 1200x $@
+	convert $(LAYOUT)/detpost_final_full.png -resize 1000x $@
 
 doc/images/detpost_congestion.png: $(LAYOUT)/detpost_placed.def $(RESULTS)/5_route.odb flow/congestion_map.py
 	mkdir -p $(@D)
 	python3 flow/congestion_map.py $< $(REPORTS)/congestion.rpt $(LAYOUT)/congestion.mvg
-	convert mvg:$(LAYOUT)/congestion.mvg -resize 1200x $@
+	convert mvg:$(LAYOUT)/congestion.mvg -resize 1000x $@
 
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session of its own, from the

@@ -59,24 +59,41 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_out]
 
 # SCAN PORTS
 # The chains carry no data while scan_en is low, and the ports have no budget
-# in this mode. Each scan port is bounded to one core period so that its wire
-# stays short, hold does not apply, and the zero delay on scan_in only gives
-# the timer a start for the bounded path.
+# in this mode. The zero delay on scan_in only gives the timer a start for the
+# bounded paths.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay 0 -clock core_clk $scan_inputs
+
+# Shift mode checks hold from the scan inputs against the mean clock arrival.
+# The layout flow keeps that check for the core chains, so that hold repair
+# pads the first flip-flop of each.
+if {[info exists ::flow_scan_free] && $::flow_scan_free} {
+  set_input_delay {*}$core_outside 0 [get_ports -regexp {scan_in\[([0-9]|1[0-4])\]}]
+  set_input_delay 0 -clock core_clk [get_ports {scan_in[15]}]
+  # scan_in[15] starts the ring_clk chain, and its delay here counts from core_clk.
+  set_false_path -hold -from [get_ports {scan_in[15]}]
+} else {
+  set_input_delay 0 -clock core_clk $scan_inputs
+  # Hold from the scan inputs is checked in shift mode alone.
+  set_false_path -hold -from $scan_inputs
+}
+
+# Each scan input is bounded to one core period so that its wire stays short.
 set_max_delay 673 -ignore_clock_latency -from $scan_inputs
-set_false_path -hold -from $scan_inputs
+# Each scan output is bounded likewise.
 set_max_delay 673 -ignore_clock_latency -to $scan_outputs
+# Hold at the scan outputs is checked in shift mode alone.
 set_false_path -hold -to $scan_outputs
 
 # CORE RESET
 # core_rst_n is asynchronous at the port and meets only the first stage of its
-# synchronizer. The bound keeps the wire short, and hold has no meaning there.
-# The zero input delay only gives the timer a start for the bounded path.
+# synchronizer. The zero input delay only gives the timer a start for the
+# bounded path.
 set reset_first_stage [get_pins {u_clkrst.u_rst_sync.first_stage*/D}]
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+# The bound keeps the reset wire short.
 set_max_delay 673 -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_first_stage
+# Hold has no meaning at an asynchronous input.
 set_false_path -hold -from [get_ports core_rst_n] -to $reset_first_stage
 
 # CONFIGURATION HANDSHAKE

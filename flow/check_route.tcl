@@ -32,6 +32,16 @@ foreach {corner suffix} {slow SS fast FF} {
   }
 }
 
+# PARASITICS
+# The timer sees the extraction only once it is read back, one corner at a
+# time. It is read ahead of the constraints, whose port budgets count from the
+# registers' mean clock arrival with these wires.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(SPEF)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
+}
+
 # CONSTRAINTS
 # Every query of the constraints that finds nothing is counted.
 set unmatched 0
@@ -49,9 +59,6 @@ foreach query {get_ports get_pins get_cells get_clocks get_nets} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 verdict [expr {$unmatched == 0}] constraints "every constraint matches ($unmatched queries found nothing)"
-
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 # ENDPOINTS
 set report [file join $::env(REPORTS) check_setup.txt]

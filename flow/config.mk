@@ -46,7 +46,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/merge_vt.tcl
+export PRE_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/place_repair.tcl
 
 # CLOCK TREE
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
@@ -54,6 +54,12 @@ export PRE_CTS_TCL = $(LAYOUT_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(LAYOUT_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+# Setup is repaired with 10 ps in hand, since the routes took up to 30 ps from
+# what repair had left on estimates (runs/first_route.rst).
+export SETUP_SLACK_MARGIN = 10
+# Hold uncertainty at the memories' clock pins in place of the constraints'
+# 8 ps, so that repair keeps 17 ps more in hand there.
+export MEMORY_HOLD_UNCERTAINTY = 25
 
 # ROUTING
 export SKIP_INCREMENTAL_REPAIR = 0

@@ -147,7 +147,8 @@ for {set chain 0} {$chain < 15} {incr chain} {
 lappend chains 15 [stripe_order $ring_units]
 
 # STITCH
-# scan_in drives the first scan input. Each QN drives the next scan input. The
+# scan_in reaches the first scan input through a buffer beside its pin, since
+# every port that switches needs one. Each QN drives the next scan input. The
 # last QN reaches scan_out through a buffer in place of the tie that the RTL
 # left there.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
@@ -184,7 +185,13 @@ foreach {chain flops} $chains {
   if {![llength $flops]} {
     utl::error FLW 924 "scan_stitch: chain $chain is empty"
   }
-  set previous [port_net scan_in\[$chain\]]
+  set in_pin [lindex [[$block findBTerm scan_in\[$chain\]] getBPins] 0]
+  set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$in_buffer findITerm A] connect [port_net scan_in\[$chain\]]
+  [$in_buffer findITerm Y] connect $previous
+  $in_buffer setLocation [[$in_pin getBBox] xMin] [[$block getCoreArea] yMin]
+  $in_buffer setPlacementStatus PLACED
   foreach flop $flops {
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
