@@ -110,13 +110,15 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb
 # Hold that the extracted routes still miss is repaired on the routed database,
 # which then stands as the routed stage for the checks and the final stage.
 # The margin is kept at both corners, and the repair bars the cells that the
-# flow bars. Small setup misses are sized away in the same round.
+# flow bars. Paths short of the setup margin are sized in the same round, and
+# the logic cells of those still short move to SLVT.
 ECO_HOLD_MARGIN := 5
+ECO_SETUP_MARGIN := 10
 FLOW_DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config.mk)
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(addprefix $(SETUP)/,$(ECO_FILES))
 	mkdir -p $(LOGS)
 	DATABASE=$(abspath $<) OUTPUT=$(abspath $@) SDC=$(abspath $(SETUP))/$(FUNC_SDC) \
-	  SPEF=$(abspath $(RESULTS))/5_route.spef REPORTS=$(abspath $(REPORTS)) HOLD_MARGIN=$(ECO_HOLD_MARGIN) NUM_CORES=8 \
+	  SPEF=$(abspath $(RESULTS))/5_route.spef REPORTS=$(abspath $(REPORTS)) HOLD_MARGIN=$(ECO_HOLD_MARGIN) SETUP_MARGIN=$(ECO_SETUP_MARGIN) NUM_CORES=8 \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' SET_RC=$(abspath $(SETUP))/flow/set_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call router_script,$(SETUP)/flow/eco_hold.tcl) 2>&1 | tee $(LOGS)/5_4_eco_hold.log
 

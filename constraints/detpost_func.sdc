@@ -65,13 +65,12 @@ set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 # Shift mode checks hold from the scan inputs against the mean clock arrival.
-# The layout flow keeps that check for the core chains, so that hold repair
-# pads the first flip-flop of each.
+# The layout flow keeps that check for every chain, so that hold repair pads
+# the first flip-flop of each.
 if {[info exists ::flow_scan_free] && $::flow_scan_free} {
   set_input_delay {*}$core_outside 0 [get_ports -regexp {scan_in\[([0-9]|1[0-4])\]}]
-  set_input_delay 0 -clock core_clk [get_ports {scan_in[15]}]
-  # scan_in[15] starts the ring_clk chain, and its delay here counts from core_clk.
-  set_false_path -hold -from [get_ports {scan_in[15]}]
+  # scan_in[15] starts the ring_clk chain, and counts from that clock.
+  set_input_delay {*}$ring_outside 0 [get_ports {scan_in[15]}]
 } else {
   set_input_delay 0 -clock core_clk $scan_inputs
   # Hold from the scan inputs is checked in shift mode alone.

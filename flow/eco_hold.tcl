@@ -38,7 +38,8 @@ set setup [worst_slack -max]
 utl::info FLW 961 [format "eco_hold: routed hold %.1f ps, setup %.1f ps" $hold $setup]
 report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -group_path_count 10 -format end
-if {$hold >= 0 && $setup >= 0} {
+set setup_margin $::env(SETUP_MARGIN)
+if {$hold >= 0 && $setup >= $setup_margin} {
   utl::info FLW 962 "eco_hold: timing met on the routes, nothing to repair"
   write_db $::env(OUTPUT)
   exit
@@ -51,7 +52,9 @@ proc cell_places {} {
   set places [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    # A change of threshold flavour keeps the footprint and the pins.
+    regsub {_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName] {} footprint
+    dict set places [$inst getName] [list $footprint {*}[$inst getLocation] [$inst getOrient]]
   }
   return $places
 }
@@ -79,8 +82,44 @@ if {$hold < 0} {
 # The hold cells can cost setup on the same paths, and a few ends may have
 # missed setup by a little after routing. Those are mended by sizing alone,
 # which moves no wire but the sized cells' own.
-if {[worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin 0 -sequence size,swap -skip_last_gasp -verbose
+if {[worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -sequence size,swap -skip_last_gasp -verbose
+}
+
+# SLVT ON THE LAST LATE PATHS
+# The logic cells of paths still short of the margin move to their SLVT twins,
+# which have the same footprint and pins. Flip-flops and clock cells keep
+# their flavour, so the tree and the hold of other paths stay as they are.
+proc slvt_twin {master} {
+  if {![regexp {^(.+)_ASAP7_75t_L$} [$master getName] -> base]} { return NULL }
+  [ord::get_db] findMaster ${base}_ASAP7_75t_SL
+}
+
+set slvt_swapped 0
+for {set round 1} {$round <= 3 && [worst_slack -max] < $setup_margin} {incr round} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $setup_margin -sort_by_slack] {
+    foreach point [get_property $path points] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential]} continue
+      set output_clock 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set output_clock 1
+        }
+      }
+      if {$output_clock} continue
+      set twin [slvt_twin [$inst getMaster]]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      incr swapped
+    }
+  }
+  incr slvt_swapped $swapped
+  utl::info FLW 966 [format "eco_hold: round %d, %d cells to SLVT, setup %.1f ps, hold %.1f ps" \
+    $round $swapped [worst_slack -max] [worst_slack -min]]
+  if {!$swapped} break
 }
 
 # repair_timing can leave a few ends behind (RSZ-0064). Each of those gets a

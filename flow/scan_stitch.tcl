@@ -192,6 +192,8 @@ foreach {chain flops} $chains {
   [$in_buffer findITerm Y] connect $previous
   $in_buffer setLocation [[$in_pin getBBox] xMin] [[$block getCoreArea] yMin]
   $in_buffer setPlacementStatus PLACED
+  # Setup repair would remove the buffer from a path that is short of time.
+  $in_buffer setDoNotTouch 1
   foreach flop $flops {
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
