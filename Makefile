@@ -210,13 +210,14 @@ $(VIEWS)/detpost.gds: $(RESULTS)/6_final.gds
 # CI runs every check even after one fails, and fails at the end.
 ci:
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci || status=1; \
-	$(MAKE) --keep-going route check-route equivalence early check-floorplan || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci || status=1; \
+	$(MAKE) --keep-going route check-route equivalence early check-floorplan reset-check scan-shift \
+	  $(LAYOUT)/detpost_routed.def slvt-share || status=1; \
 	exit $$status
 
-signoff: final views
+signoff: final views $(LAYOUT)/detpost_routed.def check-route
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) checks
+	$(MAKE) checks CLOCK_SLOW_SPEF=$(LAYOUT)/check_route.spef CLOCK_FAST_SPEF=$(LAYOUT)/check_route.spef
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps $(BUILD)/views $(BUILD)/equivalence

@@ -13,6 +13,10 @@ PIN_SIDES = [("npu_", "west"), ("det_", "east"), ("ring_", "north"), ("scan_", "
 UTILIZATION = (50.0, 66.0)
 SLVT_LIMIT = 28.0
 CHAINS = 16
+NORTH_ROW = ("u_records.", "u_kept.")
+SOUTH_ROW = ("u_buf_a.", "u_buf_b.")
+PAIRS = [(("u_records", "0"), ("u_records", "1")), (("u_records", "2"), ("u_records", "3")),
+         (("u_kept", "0"), ("u_kept", "1"))] + [(("u_buf_a", str(i)), ("u_buf_b", str(i))) for i in range(4)]
 
 
 def read_config(path):
@@ -135,17 +139,38 @@ def main():
         facing = [b for b in boxes if b[0] != name and b[3] < y1 and b[5] > y0 and
                   (abs(b[4] - pin_x) < 1.0 if orient == "N" else abs(b[2] - pin_x) < 1.0)]
         check(not facing, f"{name} faces a channel with its pin edge ({'west' if orient == 'N' else 'east'})")
-    for unit, first, second in (("u_records", "0", "1"), ("u_records", "2", "3"), ("u_kept", "0", "1")):
-        pair = {re.search(r"\\?\[(\d+)\\?\]", b[0]).group(1): b for b in boxes if b[0].startswith(unit + ".")}
-        if first in pair and second in pair:
-            check(pair[first][1] == "N" and pair[second][1] == "FN" and abs(pair[first][4] - pair[second][2]) < 0.1,
-                  f"{unit} {first} and {second} stand back to back")
-    south = sorted((b for b in boxes if b[0].startswith(("u_buf_a.", "u_buf_b."))), key=lambda b: b[2])
+
+    # ROWS
+    middle = (core[1] + core[3]) / 2
+    for name, _, _, y0, _, y1 in boxes:
+        if name.startswith(NORTH_ROW):
+            check(y0 >= middle, f"{name} stands in the north row (y {y0:.2f} to {y1:.2f} um)")
+        elif name.startswith(SOUTH_ROW):
+            check(y1 <= middle, f"{name} stands in the south row (y {y0:.2f} to {y1:.2f} um)")
+        else:
+            check(False, f"{name} belongs to a known row")
+
+    # The backs of a pair may stand apart by no more than the two halos, which
+    # leaves no room for a cell between them.
+    halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
+    by_unit = {}
+    for box in boxes:
+        by_unit[(box[0].split(".")[0], re.search(r"\\?\[(\d+)\\?\]", box[0]).group(1))] = box
+    for west, east in PAIRS:
+        if west not in by_unit or east not in by_unit:
+            check(False, f"{west[0]} {west[1]} and {east[0]} {east[1]} are both placed")
+            continue
+        first, second = by_unit[west], by_unit[east]
+        gap = round(second[2] - first[4], 3) + 0.0
+        check(first[1] == "N" and second[1] == "FN" and abs(first[3] - second[3]) < 1e-3 and
+              -1e-3 < gap < 2 * halo_x + 1e-3,
+              f"{west[0]} {west[1]} and {east[0]} {east[1]} stand back to back "
+              f"(gap {gap:.2f} um, y {first[3]:.2f} and {second[3]:.2f} um)")
+    south = sorted((b for b in boxes if b[0].startswith(SOUTH_ROW)), key=lambda b: b[2])
     check([b[0].split(".")[0] for b in south] == ["u_buf_a", "u_buf_b"] * 4,
           "run buffers alternate A and B from west to east")
 
     # KEEP-OUTS
-    halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
     intruders = 0
     for name, master, x, y, _ in components:

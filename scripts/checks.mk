@@ -15,7 +15,7 @@ CHECKS := $(BUILD)/checks
 export FLOW_HOME
 
 .PHONY: checks reset-check reset-check-netlist slvt-share idle-power clock-report scan-shift
-checks: reset-check slvt-share idle-power clock-report scan-shift
+checks: reset-check slvt-share scan-shift idle-power clock-report
 
 # RESET
 RESET_NETLIST ?= $(SYNTH_NETLIST)
@@ -33,9 +33,9 @@ slvt-share:
 	python3 scripts/slvt_share.py $(SLVT_DESIGN)
 
 # IDLE POWER
-# The synthesized netlist gives a first figure; the routed one, written
-# without its taps and fill, gives the figure that counts.
-POWER_NETLIST ?= $(SYNTH_NETLIST)
+# The routed netlist that the scan check writes, without taps and fill, gives
+# the figure that counts. The synthesized netlist gives a first figure.
+POWER_NETLIST ?= $(CHECKS)/scan/detpost_stitched.v
 
 idle-power:
 	POWER_SDC=$(FUNC_SDC) scripts/idle_power.sh $(POWER_NETLIST) $(CHECKS)/power

@@ -99,6 +99,7 @@ foreach clock $clocks {
   set latency(macros) {}
   set missing 0
   foreach pin $pins {
+    set clocked([get_full_name $pin]) 1
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
       incr missing
@@ -132,6 +133,39 @@ foreach clock $clocks {
     puts [format "%-10s %-6s %7d %9.1f %9.1f %9.1f %9.1f" $name $kind [llength $values] \
       $low [expr {$sum / [llength $values]}] $high [expr {$high - $low}]]
   }
+}
+
+# UNCLOCKED REGISTERS
+# Every clock pin of a flip-flop or memory in the netlist must be reached by
+# some clock. A register cut off from the tree is otherwise missing from the
+# table above and nothing else.
+set registers(flops) 0
+set registers(macros) 0
+set unclocked {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set name [get_full_name $pin]
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    incr registers(macros)
+  } else {
+    incr registers(flops)
+  }
+  if {[info exists clocked($name)]} {
+    unset clocked($name)
+  } else {
+    lappend unclocked $name
+  }
+}
+puts "clock_report: design has $registers(flops) flip-flop and $registers(macros) memory clock pins,\
+  [llength $unclocked] reached by no clock"
+foreach name [lrange $unclocked 0 9] {
+  puts "clock_report: no clock at $name"
+}
+if {[llength $unclocked]} {
+  incr failed
+}
+if {[array size clocked]} {
+  puts "clock_report: [array size clocked] clocked pins are not register clock pins of the design"
+  incr failed
 }
 
 # SKEW

@@ -7,6 +7,7 @@ from pathlib import Path
 HEADER = ["chain", "clock", "length", "inverted", "first,", "last"]
 ROW = re.compile(r"(\d+)\s+(\S+)\s+(\d+)\s+(yes|no)\s+(\S.*)")
 SUMMARY = re.compile(r"scan_en tree: .*")
+DESIGN = "scan_shift_tb.dut"
 
 
 def fail(message):
@@ -47,14 +48,17 @@ def parse_report(path):
     return chains
 
 
-def count_listing(path):
-    counts = {}
+def read_listing(path):
+    # Each chain's flops in shift order, from scan_in to scan_out. The listing
+    # escapes brackets as the layout database does, and the escapes are
+    # dropped to give the netlist's name.
+    flops = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
-        if len(fields) != 2 or not fields[0].isdigit():
+        if len(fields) != 2 or not fields[0].isdigit() or not fields[1]:
             fail(f"{path}:{number}: unparsed line: {line[:80]}")
-        counts[int(fields[0])] = counts.get(int(fields[0]), 0) + 1
-    return counts
+        flops.setdefault(int(fields[0]), []).append(fields[1].replace("\\", ""))
+    return flops
 
 
 def main():
@@ -62,7 +66,8 @@ def main():
     parser.add_argument("report")
     parser.add_argument("package")
     parser.add_argument("--chains", type=int, default=16)
-    parser.add_argument("--listing", help="chain and flop on each line, to count against the lengths")
+    parser.add_argument("--listing", required=True, help="chain and flop on each line, in shift order")
+    parser.add_argument("--flops", required=True, help="module that reads each listed flop's QN")
     args = parser.parse_args()
 
     report = Path(args.report)
@@ -79,30 +84,49 @@ def main():
     for index, chain in chains.items():
         if chain["length"] < 1:
             fail(f"{report}: chain {index} is empty")
-    if args.listing:
-        listing = Path(args.listing)
-        if not listing.is_file():
-            fail(f"no chain listing at {listing}")
-        counts = count_listing(listing)
-        for index, chain in chains.items():
-            if counts.get(index, 0) != chain["length"]:
-                fail(f"{listing}: chain {index} lists {counts.get(index, 0)} flops, the report {chain['length']}")
+    listing = Path(args.listing)
+    if not listing.is_file():
+        fail(f"no chain listing at {listing}")
+    flops = read_listing(listing)
+    for index, chain in chains.items():
+        if len(flops.get(index, [])) != chain["length"]:
+            fail(f"{listing}: chain {index} lists {len(flops.get(index, []))} flops, the report {chain['length']}")
+    extra = [index for index in flops if index not in chains]
+    if extra:
+        fail(f"{listing}: chains not in the report: {' '.join(map(str, extra))}")
     ports = [chains[index]["port"] for index in range(args.chains)]
     if sorted(ports) != list(range(args.chains)):
         fail(f"{report}: chains do not use scan_out[0] to [{args.chains - 1}] once each")
 
     order = range(args.chains)
+    starts = [sum(chains[i]["length"] for i in range(chain)) for chain in order]
+    listed = [name for chain in order for name in flops[chain]]
     lines = [
         "package scan_chains_pkg;",
         f"  localparam int CHAINS = {args.chains};",
         f"  localparam int LONGEST = {max(chains[i]['length'] for i in order)};",
+        f"  localparam int FLOPS = {len(listed)};",
         f"  localparam int LENGTH [CHAINS] = '{{{', '.join(str(chains[i]['length']) for i in order)}}};",
         f"  localparam bit INVERTED [CHAINS] = '{{{', '.join(str(chains[i]['inverted']) for i in order)}}};",
         f"  localparam int CHAIN_PORT [CHAINS] = '{{{', '.join(str(chains[i]['port']) for i in order)}}};",
+        f"  localparam int CHAIN_START [CHAINS] = '{{{', '.join(map(str, starts))}}};",
+        "  localparam string FLOP_NAME [FLOPS] = '{",
+        ",\n".join(f'    "{name}"' for name in listed),
+        "  };",
         "endpackage",
         "",
     ]
     Path(args.package).write_text("\n".join(lines))
+
+    lines = [
+        "module scan_flops (",
+        "  output wire [scan_chains_pkg::FLOPS-1:0] flop_qn",
+        ");",
+    ]
+    lines += [f"  assign flop_qn[{index}] = {DESIGN}.\\{name} .QN;"
+              for index, name in enumerate(listed)]
+    lines += ["endmodule", ""]
+    Path(args.flops).write_text("\n".join(lines))
     total = sum(chains[i]["length"] for i in order)
     print(f"scan_chains: {args.chains} chains, {total} flops, "
           f"lengths {min(chains[i]['length'] for i in order)} to {max(chains[i]['length'] for i in order)}")

@@ -4,15 +4,11 @@ CHECK=scan_shift
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 source "$ROOT/scripts/sim_common.sh"
 
-(($# == 3 || $# == 4)) || fail "usage: scan_shift.sh NETLIST CHAIN_REPORT WORK_DIR [CHAIN_LISTING]"
+(($# == 4)) || fail "usage: scan_shift.sh NETLIST CHAIN_REPORT WORK_DIR CHAIN_LISTING"
 netlist=$(realpath -m "$1")
 report=$(realpath -m "$2")
 work=$(realpath -m "$3")
-listing=()
-if (($# == 4)); then
-  need_file "$4" "chain listing"
-  listing=(--listing "$(realpath -m "$4")")
-fi
+listing=$(realpath -m "$4")
 chains=${SCAN_CHAINS:-16}
 seconds=${SCAN_TIMEOUT:-1800}
 
@@ -20,17 +16,19 @@ need_simulator
 need_command python3
 need_file "$netlist" "stitched netlist"
 need_file "$report" "chain report"
+need_file "$listing" "chain listing"
 mkdir -p "$work"
 
 # INPUTS
-python3 "$ROOT/scripts/scan_chains.py" "$report" "$work/scan_chains_pkg.sv" --chains "$chains" "${listing[@]}" ||
-  fail "chain report not usable"
+python3 "$ROOT/scripts/scan_chains.py" "$report" "$work/scan_chains_pkg.sv" --chains "$chains" \
+  --listing "$listing" --flops "$work/scan_flops.sv" || fail "chain report not usable"
 build_cell_models "$work/cells.v"
 {
   echo "$work/cells.v"
   macro_models
   echo "$netlist"
   echo "$work/scan_chains_pkg.sv"
+  echo "$work/scan_flops.sv"
   echo "$ROOT/scripts/scan_shift_tb.sv"
 } >"$work/files.f"
 

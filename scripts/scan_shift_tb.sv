@@ -41,6 +41,14 @@ module scan_shift_tb;
     .scan_out(scan_out)
   );
 
+  // FLOP STATES
+  // The state of every listed flop is read from its QN pin over the last
+  // PATTERN_BITS shifts, when every chain is full of pattern bits.
+  wire [FLOPS-1:0] flop_qn;
+  logic [FLOPS-1:0] held [PATTERN_BITS];
+
+  scan_flops flops (.flop_qn(flop_qn));
+
   // PATTERNS
   // Each chain gets its own LFSR sequence, so a swapped pair of chains fails too.
   logic pattern [CHAINS][SHIFTS];
@@ -60,6 +68,7 @@ module scan_shift_tb;
   // SHIFT
   initial begin
     int failed;
+    bit bad [CHAINS];
     clock = 1'b0;
     scan_in = '0;
     failed = 0;
@@ -71,6 +80,8 @@ module scan_shift_tb;
       #(SHIFT_PERIOD_NS / 2.0) clock = 1'b0;
       for (int chain = 0; chain < CHAINS; chain++)
         seen[chain][shift] = scan_out[CHAIN_PORT[chain]];
+      if (shift >= SHIFTS - PATTERN_BITS)
+        held[shift - (SHIFTS - PATTERN_BITS)] = flop_qn;
     end
 
     // CHECK
@@ -96,18 +107,55 @@ module scan_shift_tb;
                  chain, CHAIN_PORT[chain], LENGTH[chain], INVERTED[chain], errors, PATTERN_BITS,
                  first_error, seen[chain][first_error]);
         report_actual(chain);
-        failed++;
+        bad[chain] = 1'b1;
       end
     end
 
+    // ORDER
+    // Each flop is also held to its listed position, because a swap of two
+    // flops leaves the chain's length and polarity as they were.
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      int misplaced;
+      misplaced = 0;
+      for (int position = 0; position < LENGTH[chain]; position++) begin
+        if (!holds(chain, position, position)) begin
+          if (misplaced < 4)
+            report_position(chain, position);
+          misplaced++;
+        end
+      end
+      if (misplaced == 0) begin
+        $display("scan_shift: chain %0d: %0d flops at their listed positions", chain, LENGTH[chain]);
+      end else begin
+        $display("scan_shift: chain %0d: %0d of %0d flops not at their listed positions",
+                 chain, misplaced, LENGTH[chain]);
+        bad[chain] = 1'b1;
+      end
+    end
+
+    foreach (bad[chain])
+      failed += bad[chain];
+
     if (failed == 0) begin
-      $display("SCAN PASS %0d chains", CHAINS);
+      $display("SCAN PASS %0d chains, %0d flops in order", CHAINS, FLOPS);
     end else begin
       $display("SCAN FAIL %0d of %0d chains", failed, CHAINS);
       $error("scan shift failed");
     end
     $finish;
   end
+
+  // Every flop drives the next scan input from QN, so the flop at position k
+  // shows the bit applied k shifts earlier, inverted where k is even.
+  function automatic bit holds(int chain, int position, int offset);
+    for (int sample = 0; sample < PATTERN_BITS; sample++) begin
+      int shift;
+      shift = SHIFTS - PATTERN_BITS + sample;
+      if (held[sample][CHAIN_START[chain] + position] !== (pattern[chain][shift - offset] ^ !offset[0]))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   // DIAGNOSIS
   // Look for the delay and polarity that the chain really has.
@@ -125,6 +173,18 @@ module scan_shift_tb;
       end
     end
     $display("scan_shift: chain %0d matches no length up to %0d", chain, SHIFTS - PATTERN_BITS / 2);
+  endtask
+
+  task automatic report_position(int chain, int position);
+    for (int offset = 0; offset < LENGTH[chain]; offset++) begin
+      if (holds(chain, position, offset)) begin
+        $display("scan_shift: chain %0d flop %0d (%s) holds the bit of flop %0d",
+                 chain, position + 1, FLOP_NAME[CHAIN_START[chain] + position], offset + 1);
+        return;
+      end
+    end
+    $display("scan_shift: chain %0d flop %0d (%s) matches no flop of the chain",
+             chain, position + 1, FLOP_NAME[CHAIN_START[chain] + position]);
   endtask
 
 endmodule
