@@ -268,3 +268,34 @@ Sizing parameter
 the run-buffer row. The plan value is 16 and the accepted range 4 to 16.
 It is set once from the first synthesis to come nearest 85,000 cells;
 the count by unit is in the README.
+
+At 16, the largest value in range, the first synthesis gave 83,574 cells,
+the nearest to 85,000 that the range allows, so ``SORT_WIDTH`` stays 16.
+The synthesis of the frozen RTL gives 83,092 cells, 19,370 of them
+registers. The planned size stays about 85,000 cells; nothing is padded
+and no function is cut to reach it.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit "Ingress counters and control phase
+decisions from registered values" (``c9664ac``), after the first full
+layout and sign-off runs. Its synthesis at the slow corner gives:
+
+==============================  ==============================
+item                            value
+==============================  ==============================
+cells                           83,092 (19,370 registers)
+standard-cell area              11,700.6 um\ :sup:`2`
+macro area (14 memories)        25,520.0 um\ :sup:`2`
+core (2:1, 56% over both)       371.52 x 185.76 um
+die                             375.84 x 190.08 um
+==============================  ==============================
+
+The macro area is 4 x 33.25 x 84.0 + 8 x 16.72 x 84.0 + 2 x 33.25 x 46.8
+um\ :sup:`2`. The outline is the one derived under Floorplan, from the
+first synthesis with the flip-flops counted as scan flip-flops; with the
+same allowance for scan, the frozen RTL's cells and the macros fill 55.8%
+of it. A later change to the RTL needs a reason
+from a report, a review finding or a failing test, and is recorded in
+``runs/``.

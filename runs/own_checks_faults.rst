@@ -128,7 +128,7 @@ the good input of each.
   (1.08 um), which leaves no room for a cell between them. The four
   run-buffer pairs are now held to the same test.
 
-The shared build was relinked to a new run at 20:43, so each good check ran
+The main build was relinked to a new run at 20:43, so each good check ran
 on the new build and on the older files that the damaged copies were made
 from. We added one damaged input, ``scan_swapped.v``, which is the good
 stitched netlist with only flops 616 and 617 of chain 5 swapped, to see the

@@ -1,0 +1,33 @@
+Layout runs
+===========
+
+Each row is one run of the layout flow at full size. Slack is taken after
+detailed routing on the extracted SPEF, at both corners, with the functional
+constraints (``make check-route``). Overflow is the tracks over the adjusted
+capacity that global routing left after its last full pass, all on edges that
+still had free tracks. Cell area counts the standard cells without fill
+and taps (from 20:08 on, the sign-off run's own figure). Placed timing is in ``placement_repair.rst``.
+
+=================================  ============  =========  =========  ========  ========  ===  ==========
+run                                stage         WNS        TNS        hold      overflow  DRC  cell area
+=================================  ============  =========  =========  ========  ========  ===  ==========
+`first_route.rst`_ (18:14)         GDS, views    -29.2 ps   -569 ps    +6.2 ps   1,834     0    15,572 um2
+`placement_repair.rst`_ (18:36)    routed, ECO   \-         \-         +10.0 ps  \-        0    \-
+`hold_memory_clocks.rst`_ (18:45)  routed, ECO   -3.5 ps    -3.5 ps    +10.0 ps  1,526     0    \-
+`hold_memory_clocks.rst`_ (19:25)  GDS, views    +3.7 ps    0          +8.7 ps   1,257     0    15,814 um2
+`full_signoff.rst`_ (20:08)        sign-off      +13.0 ps   0          +7.9 ps   2,946     0    15,631 um2
+`full_signoff.rst`_ (20:35)        sign-off      +10.5 ps   0          +8.7 ps   3,519     0    15,770 um2
+=================================  ============  =========  =========  ========  ========  ===  ==========
+
+The run of 19:25 repeated that of 18:59 after a change to the comments of the
+constraints, and gave the same figures. The run of 18:36 was timed only by its
+own ECO, on the flow's constraints and before the route check read the SPEF
+ahead of the constraints (setup -14.9 ps, hold -12.1 ps mended to +10.0 ps).
+The sign-off run on the first layout also failed shift-mode hold at the scan
+inputs (-59.0 ps), the port buffer rule and the clock checks at the egress
+registers, which the route check does not cover.
+
+.. _first_route.rst: first_route.rst
+.. _placement_repair.rst: placement_repair.rst
+.. _hold_memory_clocks.rst: hold_memory_clocks.rst
+.. _full_signoff.rst: full_signoff.rst
