@@ -11,9 +11,9 @@ the write-data pins of the run buffers and the record store::
 
     ok     worst setup slack 2.5 ps
     FAIL   worst hold slack -25.0 ps
-    [WARNING STA-9772] The design is placed, but its wires have no parasitics: see estimate_parasitics.
 
-Both figures were wrong. The router's extraction reaches the timer only through
+Both figures were wrong, and the router's log warned that the placed design
+had no wire parasitics. The router's extraction reaches the timer only through
 ``write_spef`` and ``read_spef``, so the check timed the layout with no wires.
 Timed on the extracted SPEF, read once per corner, the same database had setup
 -29.2 ps (TNS -569 ps) and hold +6.2 ps. The full sign-off run on this layout
