@@ -44,3 +44,9 @@ ones, each changing only clock power: ``write_ptr[0]`` stuck at 0 in the
 egress busy flag's next value, and the root enable's ``in_valid |
 core_busy`` stuck at 1. No test at the ports can see clock power, so
 these stay as survivors.
+
+The whole sign-off run of 20:45 on the frozen RTL caught 27 of 30 and 19
+of 20. Its four survivors are among those above: the sorter's ``p - fill``
+bit (1), the reset value of ``phase`` bit 0 (3), ``write_ptr[0]`` stuck at
+0 in the egress busy flag's next value, and ``~rs_we`` stuck at 1 in a
+record-store read (7).
