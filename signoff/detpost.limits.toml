@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 170000
+cells = 85000
 
 [limits]
 ir_drop_pct = 2.0
@@ -76,6 +76,13 @@ max = 0
 [[goal]]
 figure = "bench_survivors"
 min = 4096
+
+# OUTLINE, FIXED AT RTL FREEZE
+# Die of 375.84 x 190.08 um: 56% utilization over the frozen RTL's cells and
+# the 14 macros, 2:1, long edges north and south.
+[[goal]]
+figure = "die_area_um2"
+max = 71440
 
 # SRAM POWER FOR IR, ONE ACCESS A CYCLE
 [power.macro_mw]
