@@ -165,14 +165,22 @@ equivalence: $(RESULTS)/5_route.odb
 # PICTURES
 # The layout is drawn from the final DEF with the cells and without the wires;
 # the congestion map shows the edges that global routing left over capacity.
+# The routed picture adds the signal wires and names each macro by its store.
 .PHONY: images
-images: doc/images/detpost_placed.png doc/images/detpost_congestion.png
+images: doc/images/detpost_placed.png doc/images/detpost_layout.png doc/images/detpost_congestion.png
 
 doc/images/detpost_placed.png: $(RESULTS)/6_final.gds flow/images.tcl
 	mkdir -p $(@D)
 	DEF=$(abspath $(RESULTS))/6_final.def PICTURE=$(abspath $(LAYOUT))/detpost_final_full.png PLATFORM_DIR=$(PLATFORM_DIR) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/images.tcl
 	convert $(LAYOUT)/detpost_final_full.png -resize 1000x $@
+
+doc/images/detpost_layout.png: $(RESULTS)/6_final.gds flow/routed_image.tcl
+	mkdir -p $(@D)
+	rm -f $(LAYOUT)/detpost_routed_full.png
+	DEF=$(abspath $(RESULTS))/6_final.def PICTURE=$(abspath $(LAYOUT))/detpost_routed_full.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 flow/routed_image.tcl
+	convert $(LAYOUT)/detpost_routed_full.png -resize 1400x $@
 
 doc/images/detpost_congestion.png: $(LAYOUT)/detpost_placed.def $(RESULTS)/5_route.odb flow/congestion_map.py
 	mkdir -p $(@D)

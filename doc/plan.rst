@@ -267,13 +267,66 @@ Sizing parameter
 ``SORT_WIDTH`` (W) sets the width of the sorter, the merge network and
 the run-buffer row. The plan value is 16 and the accepted range 4 to 16.
 It is set once from the first synthesis to come nearest 85,000 cells;
-the count by unit is in the README.
+the count by unit is under Cells by unit.
 
 At 16, the largest value in range, the first synthesis gave 83,574 cells,
 the nearest to 85,000 that the range allows, so ``SORT_WIDTH`` stays 16.
 The synthesis of the frozen RTL gives 83,092 cells, 19,370 of them
 registers. The planned size stays about 85,000 cells; nothing is padded
 and no function is cut to reach it.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The flat netlist keeps the names of registers only, so we count cells in
+a second synthesis that keeps the units as modules (``make units``, which
+writes ``build/synth/units/cells_by_unit.txt``). Logic is still optimised
+across the unit borders and then grouped back into the units. The figures
+are from that run on the frozen RTL (``c9664ac``), whose total equals the
+flat netlist's.
+
+=====================  ===================================  ======  =========  ========  ==========
+unit                   instances                            cells   registers  estimate  difference
+=====================  ===================================  ======  =========  ========  ==========
+ingress                u_ingress                            5,375   1,875      8,000     -33%
+sorter                 u_sorter                             14,338  4,016      22,000    -35%
+merge                  u_merge                              15,263  4,165      22,000    -31%
+decode                 u_decode                             18,558  2,879      12,000    +55%
+NMS                    u_nms                                18,887  4,009      18,000    +5%
+control, output, ring  u_ctrl, u_egress, u_ring, u_clkrst   7,040   2,424      6,000     +17%
+memory wrappers        u_records, u_buf_a, u_buf_b, u_kept  1,039   2          \-        \-
+between units          top level                            2,592   0          \-        \-
+total                                                       83,092  19,370     88,000    -6%
+=====================  ===================================  ======  =========  ========  ==========
+
+The top level has no logic in the RTL. Its cells are inverters and
+selects that the optimisation shares between units, mostly between the
+run buffers and the merge network, the ring and control, and ingress and
+the record store.
+
+Two units are more than a third away from their estimates. The figures
+by module below are counted in the same netlist.
+
+* The sorter is 35% under. Its network is ten stages of eight
+  compare-exchanges on 21-bit lanes (the 20-bit key, which holds the
+  record pointer, and a valid bit). That is 12,053 cells with the stage
+  registers, about 110 logic cells a compare-exchange, because one
+  comparator drives both selects of a pair. The gathering of keys into
+  groups adds 2,285 cells. Nothing else travels with the keys, since the
+  records stay in the record store.
+* The decoder is 55% over. Most of it is arithmetic that the RTL splits
+  into registered partial products to keep one product stage a cycle:
+  the corners of both axes take 4,918 cells, and the area with its
+  threshold-scaled copy takes 2,973 (six 16 x 8 products and a 47-bit
+  sum). The score and the two size factors hold their 256-entry sigmoid
+  and exponential tables as logic, with the interpolation, in 3,701
+  cells. The 17-stage pipeline carries each candidate's pointer,
+  position, class, offsets, score and box beside the arithmetic (2,123
+  cells of delay registers), and the three-entry output queue (1,729)
+  and the record fetch (1,352) come on top.
+
+Ingress, at 33% under (32.8%), and merge, at 31% under, are just inside
+the bound.
 
 RTL freeze
 ----------
