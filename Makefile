@@ -225,7 +225,7 @@ ci:
 
 signoff: final views $(LAYOUT)/detpost_routed.def check-route
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) checks CLOCK_SLOW_SPEF=$(LAYOUT)/check_route.spef CLOCK_FAST_SPEF=$(LAYOUT)/check_route.spef
+	$(MAKE) checks CLOCK_SLOW_SPEF=$(LAYOUT)/check_route.spef CLOCK_FAST_SPEF=$(LAYOUT)/check_route.spef POWER_SPEF=$(LAYOUT)/check_route.spef
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps $(BUILD)/views $(BUILD)/equivalence

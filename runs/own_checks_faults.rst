@@ -7,7 +7,9 @@ made under ``/var/cache/detpost-neg`` from the files in ``build`` of
 netlists). The good runs are those of the main build; ``slvt-share``
 and the floorplan check were run again on the good input and passed
 (``PASS SLVT share 0.02%``, ``0 failed``). The reset check has its own
-record (``reset_check_det_last.rst``) and was not run again.
+record (``reset_check_det_last.rst``) and was not run again. These runs were
+made by hand. The faults are now entries that the sign-off replays (see
+`Faults in the sign-off`_ at the end).
 
 Commands, with ``N=/var/cache/detpost-neg``::
 
@@ -217,3 +219,76 @@ Not run, or run otherwise:
   flop rather than pass.
 * ``slvt-share``, ``idle-power`` and the reset check are unchanged and were
   not run again.
+
+Faults in the sign-off
+----------------------
+
+The faults are now ``[[fault]]`` entries at the end of
+``signoff/detpost.toml``. The sign-off plants each fault in its own copy of
+the project and its build, then runs the own check there. The check must
+pass on a clean copy and, on the damaged copy, fail with the line that the
+entry names. A small script under ``tests/faults`` damages the copy's input
+in place. The script writes a new file and renames it over the old one. It
+refuses to run where ``build`` lies outside the working tree, so that it
+cannot damage the shared layout. The build is larger than 3 GB, so each
+entry lists under ``needs`` the files over 1 MB that its check reads.
+
+=======================  ===========================================  =====================================================
+fault                    damage                                       line required
+=======================  ===========================================  =====================================================
+slvt_half_swapped        routed DEF, every second LVT logic cell      ``slvt_share: FAIL SLVT share``
+                         renamed SLVT (53,777 of 107,555)
+clock_leaf_cut           routed DEF, ``clknet_leaf_0__021932_`` cut   ``clock_report: FAIL 1 clock problems at corner slow``
+                         from its buffer (25 flops unclocked)
+scan_in_on_data          stitched netlist, scan input of flop 618 of  ``scan_shift: FAIL SCAN FAIL 1 of 16 chains``
+                         chain 3 on its D net
+power_half_spef          route check SPEF cut before the first net    ``window_power: FAIL parasitics annotate only``
+(release)                after its middle (53,115 of 113,367 nets)
+floorplan_pin_west       placed DEF, ``det_valid`` on the west edge   ``FAIL  pin det_valid is on the east edge``
+reset_det_valid_dropped  ``rtl/detpost_egress.sv``, reset of          ``reset_check: det_valid unknown on``
+                         ``det_valid`` removed
+=======================  ===========================================  =====================================================
+
+The commands are ``make slvt-share``, ``make clock-report``,
+``make idle-power`` and ``make reset-check``, together with the two below.
+
+* ``make scan-shift SCAN_NETLIST=build/checks/scan/detpost_stitched.v``
+  simulates the stitched netlist as it stands. The damage is therefore in
+  the netlist that the simulation reads, and the router is not started.
+* ``make check-floorplan -o build/flow/detpost_placed.def`` takes the placed
+  DEF as it stands. Without ``-o``, make would try to build the DEF again
+  from the flow's stages (``make -n check-floorplan`` lists synthesis and
+  the layout flow), and the copy holds none of those stages.
+
+The reset fault of the earlier record (the reset of ``det_last`` removed)
+now passes. ``det_last`` loads ``~empty & last``, which is 0 while the FIFO
+is empty after reset. For that reason the entry removes the reset of
+``det_valid``.
+
+Replay of 23:07, which took 383 s::
+
+   taskset -c 0-3 signoff run signoff/detpost.toml --only faults --out build/signoff/c5 -j 4
+
+   PASS  faults       5 of 5 items passed, 383 s
+           note: 1 faults are planted only at a release
+           note: the project is over 3 GB, so its copies lack 79 built files of over 1 MB; a fault's needs = [paths] adds some
+   SIGNOFF PARTIAL detpost (not signed off): 1 passed; not run: lock, design, bench, ...
+
+For each item the report says that the command exited with 2 and printed
+the required line. The clean copies passed every command (``PASS SLVT share
+0.02%``, ``PASS corner slow`` and ``PASS corner fast``, ``PASS SCAN PASS 16
+chains, 19370 flops in order``, ``0 failed``, ``PASS rtl, seeds 1 2``).
+
+``power_half_spef`` is slow, because its clean run simulates the workload and
+writes two dumps of 2 GB. It is therefore planted only by
+``signoff run --release``, and a release run cannot be limited with
+``--only``. No release run was made. At 23:15 we ran its script and command
+by hand in two copies of the project under ``taskset -c 0-3``. Each copy
+held the stitched netlist, the SPEF and the small files.
+
+============  ============================================================================  ====
+copy          verdict printed                                                               exit
+============  ============================================================================  ====
+clean         ``idle_power: PASS idle is 0.9% of full load (limit 15%)``                    0
+damaged       ``window_power: FAIL parasitics annotate only 46.85% of the driven nets``     2
+============  ============================================================================  ====

@@ -34,11 +34,16 @@ slvt-share:
 
 # IDLE POWER
 # The routed netlist that the scan check writes, without taps and fill, gives
-# the figure that counts. The synthesized netlist gives a first figure.
-POWER_NETLIST ?= $(CHECKS)/scan/detpost_stitched.v
+# the figure that counts, with the wires that the route check extracted. The
+# synthesized netlist gives a first figure, without wires.
+ROUTED_NETLIST := $(CHECKS)/scan/detpost_stitched.v
+POWER_NETLIST ?= $(ROUTED_NETLIST)
+ifeq ($(POWER_NETLIST),$(ROUTED_NETLIST))
+POWER_SPEF ?= $(BUILD)/flow/check_route.spef
+endif
 
 idle-power:
-	POWER_SDC=$(FUNC_SDC) scripts/idle_power.sh $(POWER_NETLIST) $(CHECKS)/power
+	POWER_SDC=$(FUNC_SDC) POWER_SPEF=$(POWER_SPEF) scripts/idle_power.sh $(POWER_NETLIST) $(CHECKS)/power
 
 # CLOCK TREE
 CLOCK_DESIGN ?= $(BUILD)/flow/detpost_routed.def

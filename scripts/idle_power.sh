@@ -8,6 +8,7 @@ source "$ROOT/scripts/sim_common.sh"
 netlist=$(realpath -m "$1")
 work=$(realpath -m "$2")
 sdc=$(realpath -m "${POWER_SDC:-$ROOT/constraints/detpost_func.sdc}")
+spef=${POWER_SPEF:+$(realpath -m "$POWER_SPEF")}
 limit_pct=${IDLE_LIMIT_PCT:-15}
 period_ns=${POWER_PERIOD_NS:-0.673}
 seconds=${POWER_TIMEOUT:-3600}
@@ -17,6 +18,7 @@ need_command python3
 need_command sta
 need_file "$netlist" "netlist"
 need_file "$sdc" "constraints"
+[[ -z $spef ]] || need_file "$spef" "parasitics"
 for bench in detpost_ref_pkg.sv detpost_stim_pkg.sv detpost_tb.sv; do
   need_file "$ROOT/tb/$bench" "testbench file"
 done
@@ -89,10 +91,13 @@ python3 "$ROOT/scripts/vcd_windows.py" "$vcd" "$work/windows" \
 [[ ${POWER_KEEP_VCD:-0} == 1 || ${POWER_REUSE:-0} == 1 ]] || rm -f "$vcd"
 
 # POWER
+# With POWER_SPEF the wires of the routed netlist are read too, and at least
+# POWER_MIN_SPEF_PCT of its driven nets must find their parasitics.
 report=$work/power.log
 status=0
 POWER_NETLIST=$netlist POWER_TOP=detpost POWER_SDC=$sdc POWER_LIBS="${libs[*]}" \
   POWER_SCOPE=power_dump/bench/dut POWER_MIN_ANNOTATED_PCT=${POWER_MIN_ANNOTATED_PCT:-95} \
+  POWER_SPEF=$spef POWER_MIN_SPEF_PCT=${POWER_MIN_SPEF_PCT:-99} \
   POWER_WINDOWS="busy $work/windows/busy.vcd idle $work/windows/idle.vcd" \
   timeout "$seconds" sta -no_init -exit "$ROOT/scripts/window_power.tcl" >"$report" 2>&1 || status=$?
 grep '^window_power:' "$report" || true
@@ -102,10 +107,11 @@ idle_w=$(awk '$1 == "WINDOW" && $2 == "idle" { print $3 }' "$report")
 [[ -n $busy_w && -n $idle_w ]] || fail "no power figures in $report"
 
 # RATIO
-python3 - "$busy_w" "$idle_w" "$limit_pct" "$busy_start_ps" "$busy_end_ps" "$idle_end_ps" <<'EOF' || exit 1
+python3 - "$busy_w" "$idle_w" "$limit_pct" "$busy_start_ps" "$busy_end_ps" "$idle_end_ps" "${spef:-none}" <<'EOF' || exit 1
 import sys
 busy, idle, limit = (float(value) for value in sys.argv[1:4])
 start, busy_end, idle_end = (int(value) for value in sys.argv[4:7])
+print(f"idle_power: wire parasitics {sys.argv[7]}")
 if busy <= 0:
     print("idle_power: FAIL full-load standard-cell power is not positive")
     sys.exit(1)

@@ -24,6 +24,64 @@ if {[catch {link_design $::env(POWER_TOP)} message]} {
   fail "link_design: $message"
 }
 
+# PARASITICS
+# Outputs left open (unused adder outputs, unread memory words) have no net to
+# extract and are listed as unannotated, so the share counts only the drivers
+# whose net reaches a load.
+if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
+  if {![info exists ::env(POWER_MIN_SPEF_PCT)]} {
+    fail "POWER_MIN_SPEF_PCT is not set"
+  }
+  if {![file exists $::env(POWER_SPEF)]} {
+    fail "missing SPEF $::env(POWER_SPEF)"
+  }
+  if {[catch {read_spef $::env(POWER_SPEF)} message]} {
+    fail "read_spef: $message"
+  }
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set lines [split $annotation \n]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
+    fail "parasitic annotation report not understood"
+  }
+  set start [lsearch -regexp $lines {unannotated drivers}]
+  set end [lsearch -regexp $lines {partially unannotated drivers}]
+  set names [lrange $lines [expr {$start + 1}] [expr {$end - 1}]]
+  if {[llength $names] != $listed} {
+    fail "parasitic annotation report lists [llength $names] of $listed unannotated drivers"
+  }
+
+  set missing 0
+  foreach name $names {
+    set name [string trim $name]
+    # A port's net carries the port's name in a flat netlist.
+    if {[string first / $name] >= 0} {
+      set driver [get_pins -quiet $name]
+      set net [get_nets -quiet -of_objects $driver]
+    } else {
+      set driver [get_ports -quiet $name]
+      set net [get_nets -quiet $name]
+    }
+    if {[llength $driver] == 0} {
+      fail "unannotated driver $name not found in the netlist"
+    }
+    if {$net ne "NULL" && [llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      incr missing
+    }
+  }
+  set driven [expr {[llength [get_pins -quiet -hierarchical -filter "direction == output" *]] \
+    + [llength [all_inputs]] - ($listed - $missing)}]
+  set spef_pct [expr {100.0 * ($driven - $missing) / max(1, $driven)}]
+  puts [format "window_power: parasitics annotate %d of %d driven nets (%.2f%%) from %s" \
+    [expr {$driven - $missing}] $driven $spef_pct $::env(POWER_SPEF)]
+  if {$spef_pct < $::env(POWER_MIN_SPEF_PCT)} {
+    fail [format "parasitics annotate only %.2f%% of the driven nets" $spef_pct]
+  }
+} else {
+  puts "window_power: no parasitics, pin loads only"
+}
+
 # The constraints take the clock tree as built, which a synthesized netlist
 # does not have, so the clocks stay ideal there.
 if {[catch {read_sdc $::env(POWER_SDC)} message]} {
