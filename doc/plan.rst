@@ -166,7 +166,45 @@ root.
 * The ring has its own gate, open for a command, a ring reset or a
   transfer.
 
+Each gate samples its enable while the clock is low, and the unit
+enables are flip-flops loaded from the next phase. A unit clock therefore
+passes the edge on which the block leaves its phases and none after it.
+Counted in edges of the clock that each gate drives:
+
+=======  ========================================  ========================================
+gate     first edge passed                         last edge passed
+=======  ========================================  ========================================
+input    each edge that accepts a beat             that same edge
+root     the edge after a beat is accepted, or     the edge that hands the summary over at
+         the third after ``req`` rises             the port, the third after ``req`` falls
+                                                   (it lowers ``ack``), or the one on which
+                                                   ``npu_ready`` rises after a reset
+sort     the second after the frame's first beat   the edge that takes ``sort_done``
+         is accepted
+merge    the edge after the sort clock's last      the edge that takes ``nms_done``
+post     the edge after the one that takes         the edge that puts the summary into the
+         ``merge_done``                            egress FIFO
+ring     each edge with a command and each edge    the fifth after a taken update, on which
+         of the ring reset                         the synchronized ``ack`` falls
+=======  ========================================  ========================================
+
+* A frame with no candidates leaves the merge gate closed, and the post
+  gate opens on the edge after the sort clock's last.
+* The summary reaches the port at least two edges after it enters the
+  FIFO, so the unit clocks have stopped before it is handed over.
+* The root gate has no settling cycles. After the summary has been
+  handed over, or once ``npu_ready`` is high after a reset, it passes no
+  edge until the next accepted beat or ring transfer. Beats without
+  ``npu_sof`` outside a frame are refused and open nothing.
+
 Every gate opens during its domain's reset and while ``scan_en`` is high.
+Counted from the first edge that sees ``core_rst_n`` change at the port,
+the core gates pass every edge from the third after the fall to the
+second after the rise, and the root one more, on which ``npu_ready``
+rises. The gating testbench (``tb/detpost_gating_tb.sv``) checks these
+rules at each edge, from the ports and the gate outputs. Internal events
+such as ``sort_done`` are not visible to it, so the unit rows are checked
+by the order of the unit clocks within a frame.
 
 Resets
 ------

@@ -29,6 +29,20 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# EXTRA BENCH
+[[extra_bench]]
+top = "detpost_gating_tb"
+files = [
+  "tb/models/fakeram7_256x256.sv",
+  "tb/models/fakeram_256x128.sv",
+  "tb/models/fakeram7_64x256.sv",
+  "tb/models/ICGx1_ASAP7_75t_L.sv",
+  "tb/detpost_ref_pkg.sv",
+  "tb/detpost_stim_pkg.sv",
+  "tb/detpost_gating_tb.sv",
+]
+plusargs = ["+test=workload", "+test=frames +seed=1", "+test=frames +seed=2", "+test=resets"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
