@@ -189,29 +189,42 @@ doc/images/detpost_congestion.png: $(LAYOUT)/detpost_placed.def $(RESULTS)/5_rou
 
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session of its own, from the
-# functional constraints without the port driver, which the model would
-# otherwise count into every arc.
+# functional constraints without the port driver, which some model writers
+# count into every arc. The same session extracts that corner's SPEF. The
+# mode constraints are written as the routed block resolves them.
 VIEWS := $(BUILD)/views
+VIEWS_RUN := $(VIEWS)/run
+VIEW_CORNERS := ss ff
+VIEW_MODES := func shift
+MEMORY_LEFS := $(patsubst $(PLATFORM_DIR)/lib/NLDM/%.lib,$(PLATFORM_DIR)/lef/%.lef,$(MEMORY_LIBS))
+VIEW_SETTINGS = NUM_CORES=4 PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(abspath $(RESULTS))/5_route.odb VIEWS=$(abspath $(VIEWS))
+
 .PHONY: views
-views: $(VIEWS)/detpost_ss.lib $(VIEWS)/detpost_ff.lib $(VIEWS)/detpost.lef $(VIEWS)/detpost.v \
-  $(VIEWS)/detpost.spef $(VIEWS)/detpost.sdc $(VIEWS)/detpost.gds
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/detpost_$(corner).lib $(VIEWS)/detpost_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/detpost_$(mode).sdc) $(VIEWS)/detpost.lef $(VIEWS)/detpost.v $(VIEWS)/detpost.gds
 
-$(VIEWS)/detpost_views.sdc: $(FUNC_SDC)
+$(VIEWS_RUN)/model.sdc: $(FUNC_SDC)
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
-$(VIEWS)/detpost_%.lib: $(RESULTS)/6_final.gds $(VIEWS)/detpost_views.sdc
-	CORNER=$* PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(abspath $(RESULTS)) VIEWS=$(abspath $(VIEWS)) \
-	  SDC=$(abspath $(VIEWS))/detpost_views.sdc $(call router_script,flow/views.tcl)
+$(VIEWS)/detpost_%.lib $(VIEWS)/detpost_%.spef: $(RESULTS)/5_route.odb $(VIEWS_RUN)/model.sdc flow/views.tcl flow/views_libs.tcl
+	$(VIEW_SETTINGS) CORNER=$* SDC=$(abspath $(VIEWS_RUN))/model.sdc \
+	  $(call router_script,flow/views.tcl) 2>&1 | tee $(VIEWS_RUN)/views_$*.log
 
-$(VIEWS)/detpost.lef $(VIEWS)/detpost.v $(VIEWS)/detpost.spef: $(VIEWS)/detpost_ss.lib
+$(VIEWS)/detpost_%.sdc: constraints/detpost_%.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/detpost_$(corner).spef) \
+  flow/views_sdc.tcl flow/views_libs.tcl
+	$(VIEW_SETTINGS) SDC=$(abspath $<) OUTPUT=$(abspath $@) \
+	  $(call router_script,flow/views_sdc.tcl) 2>&1 | tee $(VIEWS_RUN)/sdc_$*.log
 
-$(VIEWS)/detpost.sdc: $(FUNC_SDC)
-	mkdir -p $(@D)
-	cp $< $@
+$(VIEWS)/detpost.lef $(VIEWS)/detpost.v &: $(RESULTS)/5_route.odb flow/views_abstract.tcl
+	mkdir -p $(VIEWS_RUN)
+	$(VIEW_SETTINGS) $(call router_script,flow/views_abstract.tcl) 2>&1 | tee $(VIEWS_RUN)/abstract.log
 
-$(VIEWS)/detpost.gds: $(RESULTS)/6_final.gds
-	cp $< $@
+# The memories enter the GDS with the pins and outlines of their LEF views.
+$(VIEWS)/detpost.gds: $(RESULTS)/6_final.gds flow/views_gds.py
+	mkdir -p $(VIEWS_RUN)
+	klayout -zz -r flow/views_gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd gds=$< -rd out=$@ \
+	  -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(MEMORY_LEFS)" 2>&1 | tee $(VIEWS_RUN)/gds.log
 
 # SIGN-OFF
 .PHONY: ci signoff clean

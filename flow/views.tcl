@@ -1,27 +1,34 @@
-# One corner a session, so that the timing view holds only that corner's delays.
+# One corner a session. With both corners loaded, the fast view took the slow
+# corner's minimum periods.
+set_thread_count $::env(NUM_CORES)
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
-set suffix [dict get {ss SS ff FF} $corner]
-foreach flavour {LVT SLVT} {
-  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${suffix}_nldm_2*.lib*] {
-    read_liberty $lib
-  }
-}
-foreach memory {fakeram7_256x256 fakeram_256x128 fakeram7_64x256} {
-  read_liberty $platform/lib/NLDM/$memory.lib
-}
-read_db $::env(RESULTS)/6_final.odb
+read_db $::env(DATABASE)
+
+source [file join [file dirname [info script]] views_libs.tcl]
+read_corner_liberty $corner
+
+# PARASITICS
+# The timer sees the extraction only once it is read back, and it must be
+# read ahead of the constraints, whose port budgets count from the mean clock
+# arrival on these wires.
+set spef $::env(VIEWS)/detpost_$corner.spef
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+
+# CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
-read_spef $::env(RESULTS)/6_final.spef
+utl::info FLW 971 [format "views: %s setup %.1f ps, hold %.1f ps" $corner [worst_slack -max] [worst_slack -min]]
 
-# The model counts the latency of the tree into its arcs, not a source latency.
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name detpost_$corner $::env(VIEWS)/detpost_$corner.lib
-
-if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/detpost.lef
-  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(VIEWS)/detpost.v
-  file copy -force $::env(RESULTS)/6_final.spef $::env(VIEWS)/detpost.spef
+# The constraints come without driving cells, which some model writers count
+# into every arc. Each input must then switch in no time.
+foreach port [all_inputs] {
+  if {[get_property $port slew_max] > 0} {
+    utl::error FLW 972 "views: [get_full_name $port] has a driven transition"
+  }
 }
+
+# TIMING MODEL
+write_timing_model -library_name detpost_$corner $::env(VIEWS)/detpost_$corner.lib

@@ -14,8 +14,8 @@ FUNC_SDC ?= constraints/detpost_func.sdc
 CHECKS := $(BUILD)/checks
 export FLOW_HOME
 
-.PHONY: checks reset-check reset-check-netlist slvt-share idle-power clock-report scan-shift
-checks: reset-check slvt-share scan-shift idle-power clock-report
+.PHONY: checks reset-check reset-check-netlist slvt-share idle-power clock-report scan-shift check-model
+checks: reset-check slvt-share scan-shift idle-power clock-report check-model
 
 # RESET
 RESET_NETLIST ?= $(SYNTH_NETLIST)
@@ -91,3 +91,30 @@ ifeq ($(SCAN_NETLIST),)
 else
 	scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECKS)/scan/run $(SCAN_LISTING)
 endif
+
+# TIMING MODELS
+# Each corner's Liberty view, as the only cell of a small top with the port
+# budgets, against flat timing of the routed netlist with that corner's SPEF.
+# The flat run goes first and hands its figures and the top to the model run.
+MODEL_VIEWS ?= $(BUILD)/views
+MODEL_NETLIST ?= $(MODEL_VIEWS)/detpost.v
+MODEL_SS_LIB ?= $(MODEL_VIEWS)/detpost_ss.lib
+MODEL_FF_LIB ?= $(MODEL_VIEWS)/detpost_ff.lib
+MODEL_TOLERANCE_PS ?= 5
+MODEL_TIMEOUT ?= 900
+
+# $(call model_corner,CORNER,LIBERTY CORNER,MODEL)
+define model_corner
+@MODEL_ROLE=flat MODEL_CORNER=$(1) MODEL_CELL_LIBS="$(call clock_libs,$(2))" MODEL_NETLIST=$(MODEL_NETLIST) \
+  MODEL_SPEF=$(MODEL_VIEWS)/detpost_$(1).spef MODEL_WORK=$(CHECKS)/model MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) \
+  timeout $(MODEL_TIMEOUT) $(call router_script,scripts/model_check.tcl) > $(CHECKS)/model/flat_$(1).log 2>&1 || \
+  { grep 'model_check\|Error' $(CHECKS)/model/flat_$(1).log; echo "model_check: FAIL flat run of corner $(1)"; exit 1; }
+@MODEL_ROLE=model MODEL_CORNER=$(1) MODEL_CELL_LIBS="$(call clock_libs,$(2))" MODEL_LIB=$(3) \
+  MODEL_WORK=$(CHECKS)/model MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) \
+  timeout $(MODEL_TIMEOUT) $(call router_script,scripts/model_check.tcl) 2>&1 | grep -v '^read \|^Warning' | tee $(CHECKS)/model/model_$(1).log
+endef
+
+check-model:
+	rm -rf $(CHECKS)/model && mkdir -p $(CHECKS)/model
+	$(call model_corner,ss,SS,$(MODEL_SS_LIB))
+	$(call model_corner,ff,FF,$(MODEL_FF_LIB))

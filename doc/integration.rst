@@ -1,0 +1,348 @@
+detpost integration
+===================
+
+``detpost`` is one flat ASAP7 block of 375.84 x 190.08 um with 14 SRAM
+macros, and the SoC places two copies of it, one behind each NPU cluster.
+Each copy takes its cluster's anchors on the west edge, returns scored boxes
+on the east edge, is configured over the register ring on the north edge and
+takes its clock, reset and scan ports on the south edge. These notes give
+the top level what it needs to place, supply, clock and time the copies.
+Port behaviour, formats and the register map are in ``doc/interface.rst``
+(*detpost interface*), which we cite by section rather than repeat.
+
+Unless a figure names another run, it comes from the layout of 20:35 and its
+sign-off run of 20:45 (``build/signoff_full/report.json``,
+``runs/full_signoff.rst``), which passed every check that applies.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views`` from the
+routed database (``5_route.odb``, after the hold ECO) and the final GDS of
+the same layout. Nothing in it is committed. It depends on the layout, so
+on a changed layout make runs the layout flow first. Its run of 23:45 on the
+layout of 20:35 took 50 s on 4 threads, and the figures below that describe
+the views come from that run.
+
+==========================  ============================================  ==========================
+file                        contents                                      written by
+==========================  ============================================  ==========================
+``detpost.gds``             final GDS, the memories merged as the pins    ``flow/views_gds.py``
+                            and outlines of their LEF views               (KLayout)
+``detpost.lef``             abstract with the pins as placed, the supply  ``flow/views_abstract.tcl``
+                            pins on the M9 straps, M1 to M7 closed and
+                            the M8 straps as obstructions
+``detpost.v``               netlist without taps, fill and decaps         ``flow/views_abstract.tcl``
+                            (107,592 instances, the 14 memories among
+                            them)
+``detpost_ss.lib``,         timing model, one corner a session, written   ``flow/views.tcl``
+``detpost_ff.lib``          from the functional constraints without the
+                            driving cell
+``detpost_ss.spef``,        extraction of 113,367 nets, written in the    ``flow/views.tcl``
+``detpost_ff.spef``         session of its corner
+``detpost_func.sdc``,       the mode's constraints as the routed block    ``flow/views_sdc.tcl``
+``detpost_shift.sdc``       resolves them, both corners loaded
+==========================  ============================================  ==========================
+
+The SDC files stand alone, without the helper that the committed
+constraints source. Each port budget is tied to the register
+nearest the mean clock arrival at both corners
+(``u_decode.u_meta_17.stage[8][10]$_DFFE_PP_/CLK`` for core_clk and
+``u_ring.chain[199]$_SDFFE_PP0P_/CLK`` for ring_clk), and the reasons for
+each exception stand in ``constraints/``.
+
+``make check-model`` holds each Liberty view against flat timing of the
+routed netlist with its SPEF at the same corner (``runs/model_check.rst``).
+In its run of 23:46 every port figure agreed within 1.9 ps, against a
+tolerance of 5 ps. The views' delay arcs carry no derate, while their setup
+and hold carry the block's own 5%. The top therefore derates the block's
+cell as it derates any other cell, and the check does the same.
+
+Some figures are estimates, and the views carry them as such:
+
+* The kit ships the memories with typical Liberty only. Sign-off times them
+  at SS and FF with a 10% derate, so every path that touches a memory is an
+  estimate, and so are the block's power and IR drop. No port path touches a
+  memory.
+* The kit has no memory layouts. The memory cells of the GDS hold the pins
+  (on the pin purpose only), labels and outline of their LEF views and
+  nothing else, and sign-off judged them as black boxes. Drawn as M4 metal,
+  the kit's pin shapes break the M4 width and tip-to-tip rules of its deck.
+* The kit has one set of RC rules, so the SS and FF SPEF files hold the same
+  RC values.
+
+Outline and pins
+----------------
+
+The outline is the die of 375.84 x 190.08 um, with the core 2.16 um inside
+it on every side. Every signal pin is a shape 0.024 um wide and 0.084 um
+deep at the die edge, on the kit's M4 or M5 track when the block's origin
+lies on a multiple of 0.048 um.
+
+=====================  =====  =====  ==============================  ====================================
+interface              side   layer  place (um from the origin)      ports
+=====================  =====  =====  ==============================  ====================================
+NPU ingress            west   M4     y 74.12 to 113.77               ``npu_valid``, ``npu_sof``,
+                                                                     ``npu_eof``, ``npu_data[383:0]``,
+                                                                     ``npu_ready``
+detection output       east   M4     y 88.24 to 109.74               ``det_valid``, ``det_last``,
+                                                                     ``det_data[127:0]``, ``det_ready``
+register ring          north  M5     x 19.31 to 79.50                ``ring_*`` (7 ports)
+clock and reset        south  M5     x 182.364 and 180.348           ``core_clk``, ``core_rst_n``
+scan                   south  M5     x 6.16 to 174.35                ``scan_en``, ``scan_in[15:0]``,
+                                                                     ``scan_out[15:0]``
+supplies               above  M9     17 straps each                  ``VDD``, ``VSS``
+=====================  =====  =====  ==============================  ====================================
+
+The bits of ``npu_data`` and ``det_data`` are not in index order along the
+edge. The pin placer chose their order, with at least 0.096 um (two M4
+tracks) between pins, so the top must connect them by name from the LEF. The
+NPU control pins stand between y 83.53 and 84.88 (``npu_valid``,
+``npu_sof``, ``npu_ready``, ``npu_eof``), ``det_ready`` and ``det_valid``
+at the foot of their band (y 88.24 and 88.33) and ``det_last`` at y 95.15.
+On the north edge ``ring_out`` stands at x 19.31,
+``ring_capture`` at x 60.11 and the other five ring pins between x 79.12
+and 79.50.
+
+Orientation
+~~~~~~~~~~~
+
+Both copies may stand in R0. The second copy may instead be flipped north to
+south (MX), which the LEF allows (``SYMMETRY X``). Its supply straps then
+keep their places, and only its origin must lie 0.024 um (half an M4 pitch)
+off the first copy's in y, or the M4 pins fall between tracks. It must not be
+mirrored east to west (MY or R180). That puts VSS on the other side of VDD
+within each pair of straps, so no M9 grid of one pattern can join both
+copies, and it takes the M5 pins off their tracks. The NPU pins are on the
+west edge in both allowed orientations, so each copy stands east of its
+cluster.
+
+Keep-out
+~~~~~~~~
+
+The top must leave the whole outline free of its cells and of its wires and
+vias on M1 to M7, which the LEF closes. On M8 it must keep off the block's
+18 straps, which the LEF lists as obstructions, and on M9 the block's straps
+are pins of the top's own supply nets. The block needs no halo beyond its
+outline, since its own cells stop at the core, 2.16 um inside it, and only
+the pin stubs on M4 and M5 cross that margin.
+
+Supplies
+--------
+
+The supply pins are the block's M9 straps, 1.6 um wide at a pitch of
+21.6 um (``flow/pdn.tcl``), running from y 2.151 to 187.929 um. Each pair
+has VSS 1.2 um west of VDD. The left edges of the VDD straps stand at x =
+9.56 + 21.6 k um and those of VSS at x = 6.76 + 21.6 k um, for k = 0 to 16.
+The top joins them with straps of its own on M9 over the same places, and
+must feed all 17 straps of each net, as sign-off did.
+
+Static IR drop is limited to 2% of the supply on each rail, for the block
+and the top together (``doc/plan.rst``, *Power and IR drop*). Sign-off
+measured it inside the block with ideal supplies on every strap, at the
+workload's power at TT (0.70 V):
+
+======  ===================  ==================  ==========  ===============
+net     block's drop         worst point (um)    limit       left to the top
+======  ===================  ==================  ==========  ===============
+VDD     1.56% (10.9 mV)      x 367.1, y 85.6     2% (14 mV)  0.44% (3.1 mV)
+VSS     1.31% (9.2 mV)       x 367.0, y 85.9     2% (14 mV)  0.69% (4.8 mV)
+======  ===================  ==================  ==========  ===============
+
+Both worst points lie at the east edge, at the middle of its height. The
+top's grid must therefore bring each strap of a copy within 3.1 mV of the
+supply at 97 mW a copy, which is itself an estimate (see *Power*).
+
+Clocks
+------
+
+``core_clk`` runs at 673 ps (1.485 GHz) and ``ring_clk`` at 10 ns, and the
+two are asynchronous. The block crosses between them by itself
+(``doc/interface.rst``, *Register ring*). In shift mode both clocks run at
+5 ns (200 MHz).
+
+The clock report (``make clock-report`` of 22:55, with the route check's
+SPEF at both corners, as ``make signoff`` runs it) gives the late clock
+arrival at the registers from the block's clock pins. It includes the 5%
+derate and the specification's BUFx4 driver at the clock port.
+
+==========  ============  ==========================  ==========================
+clock       sinks         SS: min, mean, max (ps)     FF: min, mean, max (ps)
+==========  ============  ==========================  ==========================
+core_clk    18,505 flops  313.8, 328.1, 346.3         179.5, 191.5, 208.5
+core_clk    14 memories   204.5, 311.5, 371.0         115.7, 185.2, 229.4
+ring_clk    865 flops     209.9, 220.3, 223.5         122.7, 132.0, 134.2
+==========  ============  ==========================  ==========================
+
+The port budgets count from the mean arrival at the registers, midway
+between early and late. Sign-off measured it at 308.7 ps (SS) and 181.7 ps
+(FF) for core_clk, and 206.1 ps and 124.0 ps for ring_clk. The top must
+balance its tree so that the registers that drive and capture the block's
+ports see their clock at that mean arrival at each corner. The margins left
+at the ports (below) bound how far the top may miss it. The port registers
+themselves lie within 12.5 ps of the mean at SS. The Liberty views carry the
+earliest and the latest arrival on each clock pin (``min_clock_tree_path``
+and ``max_clock_tree_path``), not the mean, so a tree builder that reads
+them must be given the mean instead.
+
+Ports
+-----
+
+Every input is specified with a BUFx4_ASAP7_75t_L driver, every output with
+a 5 fF load, and each budget is the part of the cycle taken outside the
+block, counted from the mean clock arrival.
+
+============================  ========  ======================  ======================
+ports                         clock     func: max, min (ps)     shift: max, min (ps)
+============================  ========  ======================  ======================
+NPU inputs                    core_clk  270, 0                  2000, 0
+``npu_ready``                 core_clk  270, 0                  2000, 0
+``det_ready``                 core_clk  340, 0                  2000, 0
+detection outputs             core_clk  340, 0                  2000, 0
+ring inputs                   ring_clk  5000, 0                 2000, 0
+``ring_out``                  ring_clk  5000, 0                 2000, 0
+``scan_in``, ``scan_out``     chain's   wire held to 673 ps     2000, 0
+``core_rst_n``                none      wire held to 673 ps     wire held to 673 ps
+``scan_en``                   \-        held at 0               held at 1
+============================  ========  ======================  ======================
+
+Chains 0 to 14 and their ports count from core_clk, chain 15 from ring_clk.
+No path runs from an input port to an output port inside the block, and
+``npu_ready``, ``det_valid``, ``det_last``, ``det_data`` and ``ring_out``
+come straight from flip-flops.
+
+With these budgets used exactly, the views leave the following on the
+block's side (``make check-model`` of 23:46, view figures). Setup binds at
+SS and hold at FF.
+
+====================  ==============  ==============  ==========================
+ports                 setup, SS (ps)  hold, FF (ps)   clock to output, SS / FF
+====================  ==============  ==============  ==========================
+NPU inputs            89.5            31.7            \-
+``npu_ready``         \-              \-              542.9 / 268.7 ps
+``det_ready``         40.9            53.1            \-
+detection outputs     \-              \-              524.9 / 224.5 ps
+ring inputs           4150.0          23.8            \-
+``ring_out``          \-              \-              413.2 / 199.1 ps
+====================  ==============  ==============  ==========================
+
+Clock to output is given late at SS and early at FF, from the edge at the
+block's clock pin. The handshake rules at each port are those of
+*detpost interface*, in these sections:
+
+* *Ports*, for a transfer on a valid/ready port, which takes place at a
+  rising edge with both high.
+* *NPU ingress*, *Frames*, for when ``npu_ready`` falls and rises. A frame
+  never sees back-pressure.
+* *Output records*, for the order of records and the ``first`` flag.
+* *Register ring*, for the one command taken on each ``ring_clk`` edge and
+  the priority among them.
+
+Resets
+------
+
+Either domain may be reset alone. Its clock must run during the reset,
+since every register resets synchronously and every clock gate opens during
+its domain's reset. *detpost interface* gives the full rules under *Core
+reset* and *Ring reset*.
+
+==========  ===============================  ===============================  ==================================
+domain      entry                            exit                             first acceptance
+==========  ===============================  ===============================  ==================================
+core        ``core_rst_n`` low, the core     ``core_rst_n`` high, the core    ``npu_ready`` rises on the first
+            in reset from the second or      out of reset from the second     edge out of reset, and a beat with
+            third ``core_clk`` edge after    or third edge after the rise     ``npu_sof`` is taken on the next
+            the fall
+ring        ``ring_rst_n`` low at a          ``ring_rst_n`` high at a         a command is taken on the first
+            ``ring_clk`` edge                ``ring_clk`` edge                edge with ``ring_rst_n`` high
+==========  ===============================  ===============================  ==================================
+
+``core_rst_n`` must therefore stay low for at least three ``core_clk``
+edges. While the core is in reset ``npu_ready`` and ``det_valid`` are low,
+and the first record after it has ``first`` set. A
+core reset leaves the ring as it was, and a ring reset leaves the staging and
+active configuration as they were. In the four-state reset simulation
+(``runs/reset_check_det_last.rst``) ``npu_ready`` rose at core cycle 12 with
+the reset released after cycle 8.
+
+Scan
+----
+
+Full scan has 16 chains, stitched by placement (flow scan report of the
+layout of 20:35). Each chain shifts on its own clock, and the clock gates
+pass the clock while ``scan_en`` is high. ``scan_en`` reaches the 19,370
+scan enables through a tree of 45 branch and 629 leaf buffers.
+
+==================================  ========  =============  ========
+chains                              clock     flip-flops     inverts
+==================================  ========  =============  ========
+0, 2, 3, 5, 6, 8, 9, 11, 12 and 14  core_clk  1,234 each     no
+1, 4, 7, 10 and 13                  core_clk  1,233 each     yes
+15                                  ring_clk  865            yes
+==================================  ========  =============  ========
+
+The ports of chain i (0 to 14) stand on the south edge at x = 16.668 +
+10.512 i um (``scan_in``) and 21.948 + 10.512 i um (``scan_out``), those of
+chain 15 at x 6.156 and 11.436 um, and ``scan_en`` at x 174.348 um. The scan
+shift check passed all 16 chains with the 19,370 flip-flops in their listed
+order (``make scan-shift``, ``runs/full_signoff.rst``). In functional mode
+``scan_en`` must be held low and ``scan_out`` carries no defined value.
+
+Clock gating and power
+----------------------
+
+A root gate near the clock entry stops almost the whole core tree whenever
+no frame, beat, record or configuration copy is in hand. A leaf gate tapped
+ahead of it clocks the 390 or so flip-flops of the input register when a beat
+is accepted, and unit gates below the root stop the sorter, the merge
+network, the decoder and NMS outside their phases. The ring has a gate of
+its own. Only the synchronizers, the acceptance flip-flops and the gates'
+enables stay on the free clock. The enables are listed in
+``doc/microarchitecture.rst`` (*Clocks and resets*).
+
+Between frames all six gates are closed. Only the ungated stems of the two
+trees and 13 flip-flops on the free clocks (the synchronizers and the
+ingress control) keep switching, and no data net toggles
+(``runs/idle_power_wires.rst``).
+
+===========================================  ==========  ===========================================
+figure                                       value       run
+===========================================  ==========  ===========================================
+total power, workload at TT                  96.85 mW    sign-off of 20:45
+memories, workload (estimate)                75.71 mW    sign-off of 20:45
+standard cells, full load                    35.91 mW    ``make idle-power`` with the routed wires
+standard cells, idle with ring_clk running   0.332 mW    ``make idle-power`` with the routed wires
+idle against full load (limit 15%)           0.92%       ``make idle-power`` with the routed wires
+memories, idle (leakage, estimate)           1.80 mW     ``make idle-power`` with the routed wires
+===========================================  ==========  ===========================================
+
+The idle-power figures were taken at TT on the routed netlist with the
+route check's SPEF, over a full-load window of 45.2 us and an idle window of
+21.0 us of the workload test (power step of 22:58 on the dump of 22:43). The
+top should budget about 97 mW a copy at full load and about 2.1 mW idle, and
+note that most of both is the memories' estimate.
+
+Open points
+-----------
+
+* The SS Liberty view gives core_clk a minimum period of 696.4 ps, over the
+  673 ps period, while flat timing of the block needs 662.5 ps
+  (``runs/model_check.rst``). The view cannot credit the clock path that
+  launch and capture share inside the block. A top timed with it will
+  report a minimum-period violation at the block's clock pin that flat
+  timing does not confirm.
+* Memory timing and power rest on typical-only views, as above.
+* Equivalence of the final netlist with the RTL was proved for all but 225
+  of its 60,952 compare points. Those 225 rest on 64 random runs of 20,000
+  cycles, which found no difference. Both equivalence checks held
+  ``scan_en`` at 0 and left the scan outputs out.
+* The kit's DRC deck ran on 152 of the die's 760 windows, and its markers
+  in 15 rules that stock blocks also break (96,527 of them) were not
+  judged.
+* The kit has no LVS deck. LVS traced the GDS's metal and vias to every
+  cell pin and port and found no open or short, but no device was
+  extracted.
+* The kit has no antenna rules, so the block's pins carry no antenna
+  figures in the LEF.
+* The views hold the functional mode only. Shift-mode timing at the top
+  needs the netlist, the SPEF and ``detpost_shift.sdc``.
