@@ -15,8 +15,11 @@ SLVT_LIMIT = 28.0
 CHAINS = 16
 NORTH_ROW = ("u_records.", "u_kept.")
 SOUTH_ROW = ("u_buf_a.", "u_buf_b.")
-PAIRS = [(("u_records", "0"), ("u_records", "1")), (("u_records", "2"), ("u_records", "3")),
-         (("u_kept", "0"), ("u_kept", "1"))] + [(("u_buf_a", str(i)), ("u_buf_b", str(i))) for i in range(4)]
+RECORDS = "u_records."
+PAIRS = [(("u_kept", "0"), ("u_kept", "1"))]
+MERGE_CHANNEL = 70.0
+M4_TRACK_OFFSET = 0.012
+M4_TRACK_PITCH = 0.048
 
 
 def read_config(path):
@@ -45,6 +48,24 @@ def read_sizes():
                 elif words[:1] == ["CLASS"] and master and "CORE" in words[1:2] and "WELLTAP" in line:
                     sizes.setdefault("taps", set()).add(master)
     return sizes
+
+
+def read_pin_offsets():
+    """Height above a memory's origin of its first signal pin's centre."""
+    offsets = {}
+    for memory in MEMORIES:
+        pin = None
+        with open(f"{PLATFORM}/lef/{memory}.lef") as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["PIN"]:
+                    pin = words[1]
+                elif words[:1] == ["USE"] and pin and words[1] in ("POWER", "GROUND"):
+                    pin = None
+                elif words[:1] == ["RECT"] and pin:
+                    offsets[memory] = (float(words[2]) + float(words[4])) / 2
+                    break
+    return offsets
 
 
 def read_def(path):
@@ -125,6 +146,8 @@ def main():
     # MACROS
     macros = [c for c in components if c[1] in MEMORIES]
     check(len(macros) == 14, f"14 memories are placed ({len(macros)} found)")
+    pin_offsets = read_pin_offsets()
+    masters = {name: master for name, master, _, _, _ in macros}
     boxes = []
     for name, master, x, y, orient in macros:
         w, h = sizes[master]
@@ -132,13 +155,19 @@ def main():
     for name, orient, x0, y0, x1, y1 in boxes:
         inside = core[0] - 1e-3 <= x0 and x1 <= core[2] + 1e-3 and core[1] - 1e-3 <= y0 and y1 <= core[3] + 1e-3
         check(inside, f"{name} lies inside the core")
-        check(orient in ("N", "FN"), f"{name} stands upright, pins on a long edge ({orient})")
-        check(abs(round((y0 - core[1]) / 2.16) * 2.16 - (y0 - core[1])) < 1e-3,
-              f"{name} sits on the 2.16 um row and M4 track grid")
-        pin_x = x0 if orient == "N" else x1
+        check(orient in ("N", "FN", "S", "FS"), f"{name} has its pins on a long edge ({orient})")
+        if orient in ("N", "FN"):
+            check(abs(round((y0 - core[1]) / 2.16) * 2.16 - (y0 - core[1])) < 1e-3,
+                  f"{name} sits on the 2.16 um row and M4 track grid")
+        else:
+            pin_y = y1 - pin_offsets[masters[name]] - M4_TRACK_OFFSET
+            check(abs(round(pin_y / M4_TRACK_PITCH) * M4_TRACK_PITCH - pin_y) < 1e-3,
+                  f"{name}, mirrored in y, has its pins on the M4 tracks ({y0:.3f} um)")
+        pins_west = orient in ("N", "FS")
+        pin_x = x0 if pins_west else x1
         facing = [b for b in boxes if b[0] != name and b[3] < y1 and b[5] > y0 and
-                  (abs(b[4] - pin_x) < 1.0 if orient == "N" else abs(b[2] - pin_x) < 1.0)]
-        check(not facing, f"{name} faces a channel with its pin edge ({'west' if orient == 'N' else 'east'})")
+                  (abs(b[4] - pin_x) < 1.0 if pins_west else abs(b[2] - pin_x) < 1.0)]
+        check(not facing, f"{name} faces a channel with its pin edge ({'west' if pins_west else 'east'})")
 
     # ROWS
     middle = (core[1] + core[3]) / 2
@@ -169,6 +198,30 @@ def main():
     south = sorted((b for b in boxes if b[0].startswith(SOUTH_ROW)), key=lambda b: b[2])
     check([b[0].split(".")[0] for b in south] == ["u_buf_a", "u_buf_b"] * 4,
           "run buffers alternate A and B from west to east")
+
+    # FACING
+    # Each row's widest gap is the channel that its pins face: the merge
+    # channel in the south row, the record store's channel in the north.
+    records = sorted((b for b in boxes if b[0].startswith(RECORDS)), key=lambda b: b[2])
+    spans = {}
+    for row_name, row in (("merge", south), ("record", records)):
+        if len(row) < 2:
+            check(False, f"the {row_name} channel has a macro on each side")
+            continue
+        gap, west_edge, east_edge = max((b[2] - a[4], a[4], b[2]) for a, b in zip(row, row[1:]))
+        spans[row_name] = (west_edge, east_edge)
+        for name, orient, x0, _, x1, _ in row:
+            want = ("FN", "S") if x1 <= west_edge + 1e-3 else ("N", "FS")
+            check(orient in want, f"{name} faces the {row_name} channel ({west_edge:.2f} to {east_edge:.2f} um) "
+                  f"with its pins ({orient})")
+    if len(spans) == 2:
+        merge_x0, merge_x1 = spans["merge"]
+        record_middle = sum(spans["record"]) / 2
+        check(merge_x1 - merge_x0 >= MERGE_CHANNEL - 1e-3,
+              f"the merge channel is at least {MERGE_CHANNEL:.0f} um wide ({merge_x1 - merge_x0:.2f} um)")
+        check(merge_x0 < record_middle < merge_x1,
+              f"the merge channel ({merge_x0:.2f} to {merge_x1:.2f} um) lies below the record "
+              f"channel's centre ({record_middle:.2f} um)")
 
     # KEEP-OUTS
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))

@@ -39,7 +39,7 @@ utl::info FLW 961 [format "eco_hold: routed hold %.1f ps, setup %.1f ps" $hold $
 report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay max -group_path_count 10 -format end
 set setup_margin $::env(SETUP_MARGIN)
-if {$hold >= 0 && $setup >= $setup_margin} {
+if {$hold >= $::env(HOLD_MARGIN) && $setup >= $setup_margin} {
   utl::info FLW 962 "eco_hold: timing met on the routes, nothing to repair"
   write_db $::env(OUTPUT)
   exit
@@ -122,10 +122,11 @@ for {set round 1} {$round <= 3 && [worst_slack -max] < $setup_margin} {incr roun
   if {!$swapped} break
 }
 
-# repair_timing can leave a few ends behind (RSZ-0064). Each of those gets a
-# buffer ahead of its pin.
+# repair_timing can leave a few ends behind (RSZ-0064), and a scan input next
+# to its source flop can meet hold by less than the margin. Each end short of
+# the margin gets a buffer ahead of its pin.
 set index 0
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max 0] {
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $::env(HOLD_MARGIN)] {
   set pin [get_property $path endpoint]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
     -buffer_name eco_hold_$index -net_name eco_hold_net_$index

@@ -81,29 +81,40 @@ proc channel {args} {
 }
 
 # NORTH ROW
-# West to east: record store banks 0 and 1 back to back, banks 2 and 3, then
-# the kept store halves. Each pair has its pins outward (R0 west, MY east).
+# West to east: the four record store banks with their pins towards the
+# channel between banks 1 and 2, above the decoder that reads them, then the
+# kept store halves back to back with their pins outward (R0 west, MY east).
 # The row is flush with the core's north-east corner, and the ingress column
 # takes what is left in the west.
 lassign $record_store bank0 bank1 bank2 bank3
 lassign $kept_store half0 half1
 set north_row [list \
-  [list channel [channel $bank0]] [list $bank0 R0] [list $bank1 MY] \
-  [list channel [channel $bank1 $bank2]] [list $bank2 R0] [list $bank3 MY] \
-  [list channel [channel $bank3 $half0]] [list $half0 R0] [list $half1 MY] \
+  [list $bank0 MY] [list channel [channel $bank0]] [list $bank1 MY] \
+  [list channel [channel $bank1 $bank2]] [list $bank2 R0] [list channel [channel $bank3]] [list $bank3 R0] \
+  [list channel [channel $half0]] [list $half0 R0] [list $half1 MY] \
   [list channel [channel $half1]]]
 
 # SOUTH ROW
-# From the core centre to the east: four back-to-back pairs of run buffers in
-# the order A B A B, so that each inner channel faces one of each.
-set south_row [list [list channel [channel [lindex $buffer_a 0]]]]
+# The merge logic reads and writes every run buffer, and stands in a channel
+# between two groups of four. Every run buffer faces that channel with its
+# pins across one channel of its own, so that no net crosses its own macro.
+# Buffers A and B alternate. The read data pins fill the lowest quarter of a
+# macro's pin edge, so the A buffers stand upside down (R180 in the west
+# group, MX in the east), which sends half of the read data out at the top.
+set merge_channel 70.0
+set south_row {}
 foreach a_column $buffer_a b_column $buffer_b index {0 1 2 3} {
-  if {$index > 0} {
-    lappend south_row [list channel [channel [lindex $buffer_b [expr {$index - 1}]] $a_column]]
+  if {$index < 2} {
+    lappend south_row [list $a_column R180] [list channel [channel $a_column]] \
+      [list $b_column MY]
+    lappend south_row [list channel [expr {$index == 1 ? $merge_channel : [channel $b_column]}]]
+  } else {
+    if {$index == 3} {
+      lappend south_row [list channel [channel $a_column]]
+    }
+    lappend south_row [list $a_column MX] [list channel [channel $b_column]] [list $b_column R0]
   }
-  lappend south_row [list $a_column R0] [list $b_column MY]
 }
-lappend south_row [list channel [channel [lindex $buffer_b 3]]]
 
 proc row_width {row} {
   set width 0.0
@@ -120,6 +131,23 @@ proc row_width {row} {
 
 set report [open $::env(REPORTS_DIR)/floorplan_channels.txt w]
 puts $report [format "%-6s %-36s %-6s %8s %8s" row item orient x_um width_um]
+
+# A macro mirrored in y keeps its pins on the M4 tracks only if it is raised
+# by a fraction of the track pitch.
+proc flip_shift {inst y} {
+  set offset 0.012
+  set pitch 0.048
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set centre [expr {([$master getHeight] - ([$box yMin] + [$box yMax]) / 2.0) / $dbu}]
+    break
+  }
+  set steps [expr {($y + $centre - $offset) / $pitch}]
+  expr {(ceil($steps - 1e-6) - $steps) * $pitch}
+}
 
 # Macros of a pair abut exactly, since a gap narrower than a site would leave
 # their obstructions closer than the metal spacing. Each pair starts on the
@@ -143,6 +171,9 @@ proc place_row {row x y_top_or_bottom align report row_name} {
     } else {
       set y $y_top_or_bottom
     }
+    if {$value in {R180 MX}} {
+      set y [expr {$y + [flip_shift $what $y]}]
+    }
     place_macro -macro_name [$what getName] -location [list $x $y] -orientation $value -exact
     $what setPlacementStatus FIRM
     puts $report [format "%-6s %-36s %-6s %8.3f %8.3f" $row_name [[$what getMaster] getName] $value $x [macro_width $what]]
@@ -155,12 +186,14 @@ proc place_row {row x y_top_or_bottom align report row_name} {
 set north_width [row_width $north_row]
 set south_width [row_width $south_row]
 set north_start [expr {$core_x1 - $north_width}]
-# The south row starts at the core centre, or further west where it would
-# overrun the east edge. Each pair may gain one site when it snaps.
-set snap_allowance [expr {4 * $site_width}]
-set south_start [expr {min($core_x0 + $core_width / 2 - [lindex $south_row 0 1],
-                           $core_x1 - $south_width - $snap_allowance)}]
 place_row $north_row $north_start $core_y1 top $report north
+
+# The merge channel stands below the channel in which the record store's
+# pins meet, so that the logic of both shares one open column from the south
+# edge to the north edge.
+set spine_x [expr {(double([[$bank1 getBBox] xMax]) + double([[$bank2 getBBox] xMin])) / 2 / $dbu}]
+set west_width [row_width [lrange $south_row 0 [expr {[lsearch -exact $south_row [list channel $merge_channel]] - 1}]]]
+set south_start [snap [expr {$spine_x - $merge_channel / 2 - $west_width}] $site_width $core_x0]
 set south_end [place_row $south_row $south_start $core_y0 bottom $report south]
 
 puts $report ""
@@ -230,12 +263,15 @@ foreach inst [$block getInsts] {
 }
 
 # PINS
-# The clock enters at the south edge in the channel west of the run buffers,
-# beside the root gate. Scan ports are spread along the south edge west of it,
-# chain 15 (ring) first.
+# The clock enters at the south edge near the core's centre, in the channel
+# between the second and third run buffers, beside the root gate. Scan ports
+# are spread along the south edge west of the run buffers, chain 15 (ring)
+# first.
 set die [$block getDieArea]
 set die_y0 [expr {double([$die yMin]) / $dbu}]
-set clock_x [expr {$south_start + [lindex $south_row 0 1] / 2}]
+set clock_x0 [expr {double([[[lindex $buffer_b 0] getBBox] xMax]) / $dbu}]
+set clock_x1 [expr {double([[[lindex $buffer_a 1] getBBox] xMin]) / $dbu}]
+set clock_x [expr {($clock_x0 + $clock_x1) / 2}]
 place_pin -pin_name core_clk -layer M5 -location [list [snap $clock_x 0.048 0.012] $die_y0] -force_to_die_boundary
 place_pin -pin_name core_rst_n -layer M5 -location [list [snap [expr {$clock_x - 2.0}] 0.048 0.012] $die_y0] -force_to_die_boundary
 
@@ -245,7 +281,7 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 lappend scan_order scan_en
 set scan_x0 [expr {$core_x0 + 4.0}]
-set scan_step [expr {($clock_x - 8.0 - $scan_x0) / ([llength $scan_order] - 1)}]
+set scan_step [expr {($south_start - 4.0 - $scan_x0) / ([llength $scan_order] - 1)}]
 foreach port $scan_order {
   place_pin -pin_name $port -layer M5 -location [list [snap $scan_x0 0.048 0.012] $die_y0] -force_to_die_boundary
   set scan_x0 [expr {$scan_x0 + $scan_step}]
