@@ -263,14 +263,13 @@ foreach inst [$block getInsts] {
 }
 
 # PINS
-# The clock enters at the south edge near the core's centre, in the channel
-# between the second and third run buffers, beside the root gate. Scan ports
-# are spread along the south edge west of the run buffers, chain 15 (ring)
-# first.
+# The clock enters at the south edge in the middle of the merge channel, near
+# the core's centre, beside the root gate. Scan ports are spread along the
+# south edge west of the run buffers, chain 15 (ring) first.
 set die [$block getDieArea]
 set die_y0 [expr {double([$die yMin]) / $dbu}]
-set clock_x0 [expr {double([[[lindex $buffer_b 0] getBBox] xMax]) / $dbu}]
-set clock_x1 [expr {double([[[lindex $buffer_a 1] getBBox] xMin]) / $dbu}]
+set clock_x0 [expr {double([[[lindex $buffer_b 1] getBBox] xMax]) / $dbu}]
+set clock_x1 [expr {double([[[lindex $buffer_a 2] getBBox] xMin]) / $dbu}]
 set clock_x [expr {($clock_x0 + $clock_x1) / 2}]
 place_pin -pin_name core_clk -layer M5 -location [list [snap $clock_x 0.048 0.012] $die_y0] -force_to_die_boundary
 place_pin -pin_name core_rst_n -layer M5 -location [list [snap [expr {$clock_x - 2.0}] 0.048 0.012] $die_y0] -force_to_die_boundary
