@@ -28,8 +28,19 @@ set_keep_registers
 
 # Unit counts come from a second run that keeps the hierarchy. The netlist
 # for layout stays flat so that its names match the constraints.
-if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)} {
+# Kept modules name their cells with a slash, so that run reads a copy of the
+# constraints in which the crossing bounds use that separator too.
+set by_unit [expr {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT)}]
+if {$by_unit} {
   set_keep_hierarchy -all -across
+  set channel [open $sdc]
+  set text [string map {u_clkrst.u_rst_sync. u_clkrst/u_rst_sync/ u_ring.u_req_sync. u_ring/u_req_sync/
+                         u_ring.u_ack_sync. u_ring/u_ack_sync/ u_clkrst. u_clkrst/ u_ring. u_ring/} [read $channel]]
+  close $channel
+  set sdc $out/units.sdc
+  set channel [open $sdc w]
+  puts -nonewline $channel $text
+  close $channel
 }
 
 # DESIGN
