@@ -109,8 +109,8 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb
 # HOLD ECO
 # Hold that the extracted routes still miss is repaired on the routed database,
 # which then stands as the routed stage for the checks and the final stage.
-# The margin is kept at both corners, and the repair bars the cells that the
-# flow bars. Paths short of the setup margin are sized in the same round, and
+# The margin is kept at both corners, ends that meet hold by less get a buffer,
+# and the repair bars the cells that the flow bars. Paths short of the setup margin are sized in the same round, and
 # the logic cells of those still short move to SLVT.
 ECO_HOLD_MARGIN := 5
 ECO_SETUP_MARGIN := 10
@@ -236,9 +236,16 @@ ci:
 	  $(LAYOUT)/detpost_routed.def slvt-share || status=1; \
 	exit $$status
 
-signoff: final views $(LAYOUT)/detpost_routed.def check-route
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) checks CLOCK_SLOW_SPEF=$(LAYOUT)/check_route.spef CLOCK_FAST_SPEF=$(LAYOUT)/check_route.spef POWER_SPEF=$(LAYOUT)/check_route.spef
+# The own checks run first, since the sign-off replays their faults on what
+# they build. Both always run, and the target fails at the end. The sign-off
+# runs without make's flags, which its fault replays would otherwise inherit.
+SIGNOFF_ARGS ?=
+signoff: final views $(LAYOUT)/detpost_routed.def $(LAYOUT)/detpost_placed.def check-route
+	status=0; \
+	$(MAKE) checks check-floorplan CLOCK_SLOW_SPEF=$(LAYOUT)/check_route.spef CLOCK_FAST_SPEF=$(LAYOUT)/check_route.spef \
+	  POWER_SPEF=$(LAYOUT)/check_route.spef || status=1; \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps $(BUILD)/views $(BUILD)/equivalence

@@ -242,42 +242,52 @@ um\ :sup:`2`, which needs 68,862 um\ :sup:`2` at 56%. The core height is
 snapped to 2.16 um, a whole number of rows and of M4 tracks, which gives a
 core of 371.52 x 185.76 um (55.9% full) in a die of 375.84 x 190.08 um.
 
-Every signal pin of a macro is on its long side on M4, facing west in R0
-and east in MY. The macros stand in back-to-back pairs, and every pin
-edge faces a full-height channel of logic, sized from its pins.
+Every signal pin of a macro is on one long side on M4, facing west in R0
+and east in MY. A macro may also stand upside down (R180 or MX), which
+keeps its pin side and moves its read data pins, the lowest quarter of the
+pin edge, to the top. It is then raised by 0.024 um so that its pins stay
+on the M4 tracks. Every pin edge faces a full-height channel, one micron
+wide for every 35 pins.
 
-=========================  =====================================  =======
-row                        west to east                           width
-=========================  =====================================  =======
-north                      15 channel, record store pair, 30      290
-                           channel, record store pair, two 15
-                           channels, kept store pair, 15 channel
-south                      8 channel, four run-buffer pairs with  195
-                           15 channels between, 8 channel
-=========================  =====================================  =======
+The decoder reads all four record banks and the merge network reads and
+writes all eight run buffers, so each row faces one channel in which that
+logic sits, and the two channels are stacked. Over a macro only M6 runs
+east to west, so a pin that faces away from its logic is reached across the
+macros on that layer alone.
 
-The north row is 6 x 33.25 + 15 + 30 + 15 + 15 + 15 = 290 um and the
-south row 8 x 16.72 + 8 + 3 x 15 + 8 = 195 um, so both fit within the
-371.52 um core, but not side by side, which is why the rows overlap in x.
-As placed, the north row takes 289.14 um and leaves an 82.38 um column
-for ingress on the west, and the south row takes 194.94 um from
-x = 178.52 um to the east edge (from the centre it would overrun the
-edge by 1.7 um). The macros are 84 um high, so the rows leave a band of
-17.52 um between them.
+=====  ===========================================================  =======
+row    west to east                                                 width
+=====  ===========================================================  =======
+north  record banks 0 and 1 (MY), each with a 15 channel east of    289
+       it but bank 1 with the 30 record channel; record banks 2
+       and 3 (R0), bank 3 with a 15 channel west of it; 15
+       channel, kept store pair (R0, MY), 15 channel
+south  run buffers A0, B0, A1, B1 (A in R180, B in MY), each with   250
+       an 8 channel east of it but B1 with the 70 merge channel;
+       run buffers A2, B2, A3, B3 (A in MX, B in R0), each with an
+       8 channel west of it
+=====  ===========================================================  =======
 
-* North row, west to east: the record store (two pairs), then the kept
-  store pair.
-* South row, from the centre to the east: the eight run buffers in four
-  pairs, with A and B alternating so every channel sees both.
-* West column and the record store's west channel: ingress, next to the
-  388 NPU pins.
-* South-west, below the record store and west of the run buffers: the
-  sorter and the decoder.
-* The run-buffer channels and the band between the rows: the merge
-  network.
-* North-east, around and below the kept store: NMS. East column: egress,
-  next to the 131 output pins.
-* South edge centre: ``core_clk`` and the root gate.
+The north row takes 289.14 um, flush with the north-east corner, and
+leaves an 82.38 um column for ingress on the west. The south row takes
+249.77 um and is placed so that the merge channel (146.05 to 216.05 um)
+lies below the middle of the record channel (166.04 to 195.97 um). It
+leaves a 67.68 um column in the east. The macros are 84 um high, so the
+rows leave a band of 17.52 um between them.
+
+* West column: ingress, next to the 388 NPU pins.
+* West of the run buffers, below the ingress column: the sorter.
+* Merge channel and the record channel above it: the merge network and
+  the decoder with its record fetch.
+* East column and around the kept store: NMS, and egress next to the 131
+  output pins.
+* South edge, in the middle of the merge channel: ``core_clk`` and the
+  root gate.
+
+The A buffers stand upside down so that half of the read data leaves the
+run-buffer row at the top, next to the band, and not all of it at the
+core's south edge. ``runs/floorplan_congestion.rst`` records the runs that
+led here.
 
 Signal routing uses M1 to M7. M8 and M9 carry the grid, and the block's
 supply pins are on the M9 straps for the top level to join.
