@@ -6,9 +6,10 @@ through it: area and pins against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each finding below was shown with a failing case, and the plan
 was fixed. A second set of cases (S1 to S5) came from a later reading of
-the plan and the requirements. Severity H means the block would fail a
-requirement or could not be built as planned, M that it fails at an edge
-or costs a large margin. Test names are the testbench runs
+the plan and the requirements, and a third (C1 to C7) from a reading of
+the signed-off layout and its records. Severity H means the block would
+fail a requirement or could not be built as planned, M that it fails at an
+edge or costs a large margin, L that a record the plan promises is missing. Test names are the testbench runs
 (``+test=NAME``) and the model's checks.
 
 ========  ==============================================  ====  ==============================================  =================================================
@@ -57,4 +58,27 @@ S4        Nothing formed ``t/(1+t)`` from the IoU         H     The register hol
 S5        Beat 0 was compared with the old thresholds,    M     A register stage on the root-gated clock sits   ``cases`` (first_beat), ``config``
           because the active copy loads on the same             between the input register and the
           edge that compares it.                                comparators, so the active copy loads first.
+C1        The root enable stuck at 1, ``write_ptr[0]``    M     No RTL change. The plan gives the first and     gating testbench (``tb/detpost_gating_tb.sv``,
+          stuck at 0 in the egress busy flag and the            last edge of each gate, and a second            an extra bench); ``runs/clock_gating.rst``,
+          reset value of ``phase`` bit 0 each kept              testbench counts the edges of every gated       ``runs/mutants.rst``
+          clocks running in idle, and no test failed.           clock against them.
+C2        Idle power was taken without wires, so the      M     The idle-power check reads the routed SPEF      ``make idle-power``;
+          clock tree's wire load was missing from both          and fails when it cannot annotate the nets.     ``runs/idle_power_wires.rst``
+          windows.
+C3        Global routing left 3,519 edges over the        M     The run buffers face a merge channel that lies  ``flow/check_targets.py`` in CI;
+          adjusted capacity, because the merge logic            below the channel all record banks face, and    ``runs/floorplan_congestion.rst``
+          reached the eastern run buffers over the              the A buffers stand upside down. 34 edges are
+          macros on M6 and the record banks faced away          left (23 after repair), none over the full
+          from the decoder.                                     capacity.
+C4        The plan promised cells by unit, and only       L     Cells by unit from the synthesis that keeps     ``make units``; doc/plan.rst, Cells by unit
+          registers were recorded. The decoder is 55%           the units, against the estimates, with the
+          over its estimate.                                    reasons for the decoder and the sorter.
+C5        The own checks were shown to fail by hand       L     Each own check has a ``[[fault]]`` entry that   ``signoff run`` (faults);
+          only, so nothing replays that they still can.         damages a copy of its input.                    ``runs/own_checks_faults.rst``
+C6        The README showed placed cells without wires.   L     ``make images`` draws the routed layout with    ``doc/images/detpost_layout.png``
+                                                                its wires and names each macro by its store.
+C7        Setup closed with +12.4 ps, with no record of   M     The ten worst endpoints of each mode by path    ``scripts/timing_paths.py``;
+          what limits the clock, and the two paths              class, with what limits each class. Neither     ``runs/timing_paths.rst``
+          named at placement as needing RTL were not            RTL change was made.
+          followed up.
 ========  ==============================================  ====  ==============================================  =================================================
