@@ -10,9 +10,12 @@ the top level what it needs to place, supply, clock and time the copies.
 Port behaviour, formats and the register map are in ``doc/interface.rst``
 (*detpost interface*), which we cite by section rather than repeat.
 
-Unless a figure names another run, it comes from the layout of 20:35 and its
-sign-off run of 20:45 (``build/signoff_full/report.json``,
-``runs/full_signoff.rst``), which passed every check that applies.
+Unless a figure names another run, it comes from the make signoff of 01:03
+from a clean checkout of ``f3817c2`` (sign-off run of 00:33). That run built
+the layout with the run buffers in two groups around the merge channel and
+``core_clk`` in the middle of that channel (``doc/plan.rst``, *Floorplan*),
+and passed every check that applies (``build/signoff/detpost/report.json``,
+figures in ``runs/signoff.csv``).
 
 Views
 -----
@@ -20,9 +23,8 @@ Views
 ``make views`` writes the hand-off views into ``build/views`` from the
 routed database (``5_route.odb``, after the hold ECO) and the final GDS of
 the same layout. Nothing in it is committed. It depends on the layout, so
-on a changed layout make runs the layout flow first. Its run of 23:45 on the
-layout of 20:35 took 50 s on 4 threads, and the figures below that describe
-the views come from that run.
+on a changed layout make runs the layout flow first. In the make signoff of
+01:03 it took 51 s on 4 threads.
 
 ==========================  ============================================  ==========================
 file                        contents                                      written by
@@ -33,12 +35,12 @@ file                        contents                                      writte
                             pins on the M9 straps, M1 to M7 closed and
                             the M8 straps as obstructions
 ``detpost.v``               netlist without taps, fill and decaps         ``flow/views_abstract.tcl``
-                            (107,592 instances, the 14 memories among
+                            (107,751 instances, the 14 memories among
                             them)
 ``detpost_ss.lib``,         timing model, one corner a session, written   ``flow/views.tcl``
 ``detpost_ff.lib``          from the functional constraints without the
                             driving cell
-``detpost_ss.spef``,        extraction of 113,367 nets, written in the    ``flow/views.tcl``
+``detpost_ss.spef``,        extraction of 113,547 nets, written in the    ``flow/views.tcl``
 ``detpost_ff.spef``         session of its corner
 ``detpost_func.sdc``,       the mode's constraints as the routed block    ``flow/views_sdc.tcl``
 ``detpost_shift.sdc``       resolves them, both corners loaded
@@ -47,16 +49,17 @@ file                        contents                                      writte
 The SDC files stand alone, without the helper that the committed
 constraints source. Each port budget is tied to the register
 nearest the mean clock arrival at both corners
-(``u_decode.u_meta_17.stage[8][10]$_DFFE_PP_/CLK`` for core_clk and
-``u_ring.chain[199]$_SDFFE_PP0P_/CLK`` for ring_clk), and the reasons for
-each exception stand in ``constraints/``.
+(``u_nms.g_main[0].u_iou.height_q[11]$_DFF_P_/CLK`` for core_clk and
+``u_ring.hold[220]$_DFFE_PP_/CLK`` for ring_clk), and the reasons for each
+exception stand in ``constraints/``.
 
 ``make check-model`` holds each Liberty view against flat timing of the
 routed netlist with its SPEF at the same corner (``runs/model_check.rst``).
-In its run of 23:46 every port figure agreed within 1.9 ps, against a
-tolerance of 5 ps. The views' delay arcs carry no derate, while their setup
-and hold carry the block's own 5%. The top therefore derates the block's
-cell as it derates any other cell, and the check does the same.
+In the make signoff of 01:03 every port figure agreed within 3.5 ps (setup
+of ``npu_eof`` at SS), against a tolerance of 5 ps. The views' delay arcs
+carry no derate, while their setup and hold carry the block's own 5%. The
+top therefore derates the block's cell as it derates any other cell, and the
+check does the same.
 
 Some figures are estimates, and the views carry them as such:
 
@@ -82,14 +85,14 @@ lies on a multiple of 0.048 um.
 =====================  =====  =====  ==============================  ====================================
 interface              side   layer  place (um from the origin)      ports
 =====================  =====  =====  ==============================  ====================================
-NPU ingress            west   M4     y 74.12 to 113.77               ``npu_valid``, ``npu_sof``,
+NPU ingress            west   M4     y 95.15 to 188.56               ``npu_valid``, ``npu_sof``,
                                                                      ``npu_eof``, ``npu_data[383:0]``,
                                                                      ``npu_ready``
-detection output       east   M4     y 88.24 to 109.74               ``det_valid``, ``det_last``,
+detection output       east   M4     y 88.24 to 100.72               ``det_valid``, ``det_last``,
                                                                      ``det_data[127:0]``, ``det_ready``
-register ring          north  M5     x 19.31 to 79.50                ``ring_*`` (7 ports)
-clock and reset        south  M5     x 182.364 and 180.348           ``core_clk``, ``core_rst_n``
-scan                   south  M5     x 6.16 to 174.35                ``scan_en``, ``scan_in[15:0]``,
+register ring          north  M5     x 20.84 to 79.50                ``ring_*`` (7 ports)
+clock and reset        south  M5     x 181.068 and 179.052           ``core_clk``, ``core_rst_n``
+scan                   south  M5     x 6.16 to 52.09                 ``scan_en``, ``scan_in[15:0]``,
                                                                      ``scan_out[15:0]``
 supplies               above  M9     17 straps each                  ``VDD``, ``VSS``
 =====================  =====  =====  ==============================  ====================================
@@ -97,12 +100,12 @@ supplies               above  M9     17 straps each                  ``VDD``, ``
 The bits of ``npu_data`` and ``det_data`` are not in index order along the
 edge. The pin placer chose their order, with at least 0.096 um (two M4
 tracks) between pins, so the top must connect them by name from the LEF. The
-NPU control pins stand between y 83.53 and 84.88 (``npu_valid``,
-``npu_sof``, ``npu_ready``, ``npu_eof``), ``det_ready`` and ``det_valid``
-at the foot of their band (y 88.24 and 88.33) and ``det_last`` at y 95.15.
-On the north edge ``ring_out`` stands at x 19.31,
-``ring_capture`` at x 60.11 and the other five ring pins between x 79.12
-and 79.50.
+NPU control pins stand between y 97.16 and 98.12 (``npu_ready``,
+``npu_sof``, ``npu_valid``, ``npu_eof``), and ``det_last``, ``det_ready``
+and ``det_valid`` at the top of their band (y 100.52, 100.62 and 100.72).
+On the north edge ``ring_out`` stands at x 20.84 and the other six ring pins
+between x 79.02 and 79.50. ``core_clk`` enters below the middle of the merge
+channel (x 146.05 to 216.05 um).
 
 Orientation
 ~~~~~~~~~~~
@@ -115,7 +118,8 @@ mirrored east to west (MY or R180). That puts VSS on the other side of VDD
 within each pair of straps, so no M9 grid of one pattern can join both
 copies, and it takes the M5 pins off their tracks. The NPU pins are on the
 west edge in both allowed orientations, so each copy stands east of its
-cluster.
+cluster. Note that the NPU band lies in the upper half of the west edge, so
+in MX it spans y 1.52 to 94.93 um.
 
 Keep-out
 ~~~~~~~~
@@ -145,13 +149,16 @@ workload's power at TT (0.70 V):
 ======  ===================  ==================  ==========  ===============
 net     block's drop         worst point (um)    limit       left to the top
 ======  ===================  ==================  ==========  ===============
-VDD     1.56% (10.9 mV)      x 367.1, y 85.6     2% (14 mV)  0.44% (3.1 mV)
-VSS     1.31% (9.2 mV)       x 367.0, y 85.9     2% (14 mV)  0.69% (4.8 mV)
+VDD     1.23% (8.6 mV)       x 230.3, y 139.6    2% (14 mV)  0.77% (5.4 mV)
+VSS     0.94% (6.6 mV)       x 103.7, y 19.4     2% (14 mV)  1.06% (7.4 mV)
 ======  ===================  ==================  ==========  ===============
 
-Both worst points lie at the east edge, at the middle of its height. The
-top's grid must therefore bring each strap of a copy within 3.1 mV of the
-supply at 97 mW a copy, which is itself an estimate (see *Power*).
+Both worst points are clock buffers. The VDD point lies in the channel
+west of record bank 3, and the VSS point in the channel between run buffers
+B0 and A1, near the south edge (``build/signoff/detpost/ir``). The top's
+grid must therefore bring each strap of a copy within 5.4 mV of the supply
+on VDD and 7.4 mV on VSS at 96.5 mW a copy, which is itself an estimate
+(see *Power*).
 
 Clocks
 ------
@@ -161,29 +168,29 @@ two are asynchronous. The block crosses between them by itself
 (``doc/interface.rst``, *Register ring*). In shift mode both clocks run at
 5 ns (200 MHz).
 
-The clock report (``make clock-report`` of 22:55, with the route check's
-SPEF at both corners, as ``make signoff`` runs it) gives the late clock
-arrival at the registers from the block's clock pins. It includes the 5%
-derate and the specification's BUFx4 driver at the clock port.
+The clock report (``make clock-report`` in the make signoff of 01:03, with
+the route check's SPEF at both corners) gives the late clock arrival at the
+registers from the block's clock pins. It includes the 5% derate and the
+specification's BUFx4 driver at the clock port.
 
 ==========  ============  ==========================  ==========================
 clock       sinks         SS: min, mean, max (ps)     FF: min, mean, max (ps)
 ==========  ============  ==========================  ==========================
-core_clk    18,505 flops  313.8, 328.1, 346.3         179.5, 191.5, 208.5
-core_clk    14 memories   204.5, 311.5, 371.0         115.7, 185.2, 229.4
-ring_clk    865 flops     209.9, 220.3, 223.5         122.7, 132.0, 134.2
+core_clk    18,505 flops  334.5, 360.0, 375.4         201.7, 211.1, 229.6
+core_clk    14 memories   113.3, 271.6, 403.9         65.7, 164.2, 253.3
+ring_clk    865 flops     204.5, 210.4, 216.2         117.7, 123.8, 130.5
 ==========  ============  ==========================  ==========================
 
 The port budgets count from the mean arrival at the registers, midway
-between early and late. Sign-off measured it at 308.7 ps (SS) and 181.7 ps
-(FF) for core_clk, and 206.1 ps and 124.0 ps for ring_clk. The top must
-balance its tree so that the registers that drive and capture the block's
-ports see their clock at that mean arrival at each corner. The margins left
-at the ports (below) bound how far the top may miss it. The port registers
-themselves lie within 12.5 ps of the mean at SS. The Liberty views carry the
-earliest and the latest arrival on each clock pin (``min_clock_tree_path``
-and ``max_clock_tree_path``), not the mean, so a tree builder that reads
-them must be given the mean instead.
+between early and late. The sign-off run of 00:33 measured it at 338.7 ps
+(SS) and 200.6 ps (FF) for core_clk, and 194.5 ps and 115.4 ps for
+ring_clk. The top must balance its tree so that the registers that drive
+and capture the block's ports see their clock at that mean arrival at each
+corner. The margins left at the ports (below) bound how far the top may
+miss it. The port registers themselves lie within 18.2 ps of the mean at
+SS. The Liberty views carry the earliest and the latest arrival on each
+clock pin (``min_clock_tree_path`` and ``max_clock_tree_path``), not the
+mean, so a tree builder that reads them must be given the mean instead.
 
 Ports
 -----
@@ -212,18 +219,18 @@ No path runs from an input port to an output port inside the block, and
 come straight from flip-flops.
 
 With these budgets used exactly, the views leave the following on the
-block's side (``make check-model`` of 23:46, view figures). Setup binds at
-SS and hold at FF.
+block's side (``make check-model`` in the make signoff of 01:03, view
+figures). Setup binds at SS and hold at FF.
 
 ====================  ==============  ==============  ==========================
 ports                 setup, SS (ps)  hold, FF (ps)   clock to output, SS / FF
 ====================  ==============  ==============  ==========================
-NPU inputs            89.5            31.7            \-
-``npu_ready``         \-              \-              542.9 / 268.7 ps
-``det_ready``         40.9            53.1            \-
-detection outputs     \-              \-              524.9 / 224.5 ps
-ring inputs           4150.0          23.8            \-
-``ring_out``          \-              \-              413.2 / 199.1 ps
+NPU inputs            62.8            44.1            \-
+``npu_ready``         \-              \-              573.8 / 285.4 ps
+``det_ready``         41.9            33.1            \-
+detection outputs     \-              \-              558.5 / 247.2 ps
+ring inputs           4114.1          38.5            \-
+``ring_out``          \-              \-              356.5 / 171.8 ps
 ====================  ==============  ==============  ==========================
 
 Clock to output is given late at SS and early at FF, from the edge at the
@@ -268,10 +275,10 @@ the reset released after cycle 8.
 Scan
 ----
 
-Full scan has 16 chains, stitched by placement (flow scan report of the
-layout of 20:35). Each chain shifts on its own clock, and the clock gates
-pass the clock while ``scan_en`` is high. ``scan_en`` reaches the 19,370
-scan enables through a tree of 45 branch and 629 leaf buffers.
+Full scan has 16 chains, stitched by placement (the flow's scan report in
+the make signoff of 01:03). Each chain shifts on its own clock, and the
+clock gates pass the clock while ``scan_en`` is high. ``scan_en`` reaches
+the 19,370 scan enables through a tree of 45 branch and 629 leaf buffers.
 
 ==================================  ========  =============  ========
 chains                              clock     flip-flops     inverts
@@ -281,12 +288,35 @@ chains                              clock     flip-flops     inverts
 15                                  ring_clk  865            yes
 ==================================  ========  =============  ========
 
-The ports of chain i (0 to 14) stand on the south edge at x = 16.668 +
-10.512 i um (``scan_in``) and 21.948 + 10.512 i um (``scan_out``), those of
-chain 15 at x 6.156 and 11.436 um, and ``scan_en`` at x 174.348 um. The scan
-shift check passed all 16 chains with the 19,370 flip-flops in their listed
-order (``make scan-shift``, ``runs/full_signoff.rst``). In functional mode
-``scan_en`` must be held low and ``scan_out`` carries no defined value.
+The scan ports stand on the south edge west of the clock pin, at the x
+positions below, and ``scan_en`` at x 52.092 um. They are not on a regular
+pitch.
+
+=====  =================  =================
+chain  ``scan_in`` (um)   ``scan_out`` (um)
+=====  =================  =================
+0      9.036              10.476
+1      11.916             13.356
+2      14.796             16.188
+3      17.628             19.068
+4      20.508             21.948
+5      23.388             24.828
+6      26.268             27.708
+7      29.148             30.588
+8      32.028             33.420
+9      34.860             36.300
+10     37.740             39.180
+11     40.620             42.060
+12     43.500             44.940
+13     46.380             47.820
+14     49.212             50.652
+15     6.156              7.596
+=====  =================  =================
+
+The scan shift check passed all 16 chains with the 19,370 flip-flops in
+their listed order (``make scan-shift`` in the make signoff of 01:03). In
+functional mode ``scan_en`` must be held low and ``scan_out`` carries no
+defined value.
 
 Clock gating and power
 ----------------------
@@ -308,36 +338,37 @@ ingress control) keep switching, and no data net toggles
 ===========================================  ==========  ===========================================
 figure                                       value       run
 ===========================================  ==========  ===========================================
-total power, workload at TT                  96.85 mW    sign-off of 20:45
-memories, workload (estimate)                75.71 mW    sign-off of 20:45
-standard cells, full load                    35.91 mW    ``make idle-power`` with the routed wires
-standard cells, idle with ring_clk running   0.332 mW    ``make idle-power`` with the routed wires
-idle against full load (limit 15%)           0.92%       ``make idle-power`` with the routed wires
+total power, workload at TT                  96.52 mW    sign-off run of 00:33
+memories, workload (estimate)                75.70 mW    sign-off run of 00:33
+standard cells, full load                    35.308 mW   ``make idle-power`` with the routed wires
+standard cells, idle with ring_clk running   0.395 mW    ``make idle-power`` with the routed wires
+idle against full load (limit 15%)           1.1%        ``make idle-power`` with the routed wires
 memories, idle (leakage, estimate)           1.80 mW     ``make idle-power`` with the routed wires
 ===========================================  ==========  ===========================================
 
 The idle-power figures were taken at TT on the routed netlist with the
 route check's SPEF, over a full-load window of 45.2 us and an idle window of
-21.0 us of the workload test (power step of 22:58 on the dump of 22:43). The
-top should budget about 97 mW a copy at full load and about 2.1 mW idle, and
-note that most of both is the memories' estimate.
+21.0 us of the workload test, by ``make idle-power`` in the make signoff of
+01:03. The top should budget about 97 mW a copy at full load and about
+2.2 mW idle, and note that most of both is the memories' estimate.
 
 Open points
 -----------
 
-* The SS Liberty view gives core_clk a minimum period of 696.4 ps, over the
-  673 ps period, while flat timing of the block needs 662.5 ps
+* The SS Liberty view gives core_clk a minimum period of 693.8 ps, over the
+  673 ps period, while flat timing of the block needs 662.7 ps
   (``runs/model_check.rst``). The view cannot credit the clock path that
   launch and capture share inside the block. A top timed with it will
   report a minimum-period violation at the block's clock pin that flat
   timing does not confirm.
 * Memory timing and power rest on typical-only views, as above.
-* Equivalence of the final netlist with the RTL was proved for all but 225
-  of its 60,952 compare points. Those 225 rest on 64 random runs of 20,000
-  cycles, which found no difference. Both equivalence checks held
-  ``scan_en`` at 0 and left the scan outputs out.
+* Equivalence of the final netlist with the RTL was proved for all but 232
+  of its 60,952 compare points, the decoder's area products among them.
+  Those 232 rest on 64 random runs of 20,000 cycles, which found no
+  difference. Both equivalence checks held ``scan_en`` at 0 and left the
+  scan outputs out.
 * The kit's DRC deck ran on 152 of the die's 760 windows, and its markers
-  in 15 rules that stock blocks also break (96,527 of them) were not
+  in 14 rules that stock blocks also break (93,247 of them) were not
   judged.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to every
   cell pin and port and found no open or short, but no device was

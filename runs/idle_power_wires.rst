@@ -171,6 +171,52 @@ The default run of 23:15 was a plain ``make idle-power`` under
 ``taskset -c 0-3``, made in a copy of the project whose build held only the
 stitched netlist, the SPEF and the small files.
 
+Merge-channel layout
+--------------------
+
+The make signoff of 01:03 from a clean checkout of ``f3817c2`` (sign-off run
+of 00:33) ran the check with wires on the new layout, with the run buffers
+around the merge channel and ``core_clk`` under its middle. Its inputs were
+the stitched netlist and the route check's SPEF, both written at 00:19 from
+the new ``5_route.odb``. The workload was simulated at 00:22 and the power
+step ended at 00:28. The parasitics reached 113,547 of 113,547 driven nets,
+and the activity covered 422,678 of 422,678 pins in both windows. The
+windows are the same as above to the nanosecond.
+
+==========================  ==============  ==============  ======
+window, with wires (mW)     layout of       merge channel,  change
+                            20:35 (22:58)   01:03
+==========================  ==============  ==============  ======
+full load                   35.912          35.308          -1.7%
+idle                        0.332           0.395           +19%
+idle share of full load     0.92%           1.1%
+verdict                     PASS            PASS
+==========================  ==============  ==============  ======
+
+Report lines::
+
+   window_power: parasitics annotate 113547 of 113547 driven nets (100.00%) from .../flow/check_route.spef
+   window_power: busy total 93.0746 mW, macros 57.7671 mW, standard cells 35.3075 mW (sequential 21.1916, combinational 14.1160, clock 0.0000)
+   window_power: idle total 2.2000 mW, macros 1.8046 mW, standard cells 0.3954 mW (sequential 0.0806, combinational 0.3145, clock 0.0000)
+   idle_power: PASS idle is 1.1% of full load (limit 15%)
+
+In idle, switching power is 0.092 mW (0.066 mW before), internal power
+0.130 mW (0.096 mW) and leakage 0.172 mW (0.170 mW). At full load,
+switching power is 9.51 mW (9.64 mW before). Memory power is unchanged at
+57.77 mW under full load and 1.80 mW in idle.
+
+The idle window again has no data net that toggles. Only 30 nets change
+after their first value (20 before), all of them clock nets: the two clock
+ports, a core_clk stem of 22 buffers (``clkbuf_0_core_clk`` to
+``clkbuf_leaf_7_core_clk``, 12 before) and the ring_clk stem of 6 buffers.
+Behind them stand the same closed gates and the same 13 flip-flops as
+before. The core_clk stem now runs from the pin at the south edge to the
+input gate in the west column (``clkbuf_leaf_0_core_clk`` at x 14.0,
+y 95.6 um), and six of its seven flip-flop leaves stand in the band between
+the macro rows. Since the flip-flops and gates are the same, the rise of
+idle dynamic power from 0.162 to 0.223 mW comes from that longer stem. We
+did not time the idle window cell by cell on this layout.
+
 Not checked
 -----------
 
@@ -180,7 +226,8 @@ Not checked
 * The first run with wires (22:43) used the script before we fixed how it
   looks up unannotated port drivers, a case that the good SPEF does not
   reach. The 22:58 runs and the runs on bad inputs use the final script.
-* ``make signoff`` was not run. Its ``checks`` line now passes
-  ``POWER_SPEF``.
+* ``make signoff`` was not run on the layout of 20:35. Its ``checks`` line
+  passes ``POWER_SPEF``, and the make signoff of 01:03 ran the check that
+  way (*Merge-channel layout*).
 * With ``make -j``, ``checks`` can start ``idle-power`` before
   ``scan-shift`` has rewritten the stitched netlist. Nothing orders the two.

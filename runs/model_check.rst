@@ -6,7 +6,9 @@ so a view that misstates the block would reach the top level unnoticed.
 ``make check-model`` now holds each view against flat timing of the same
 routed layout. We ran it at 23:46 on the views that ``make views`` built at
 23:45 from the layout of 20:35 (``5_route.odb`` after the hold ECO), once on
-the views as built and once more with a bad fast view in their place.
+the views as built and once more with a bad fast view in their place. The
+make signoff of 01:03 ran it again on the merge-channel layout
+(*Merge-channel layout*, below).
 
 How the check works
 -------------------
@@ -88,13 +90,68 @@ within 0.01 ps and passed, so the router's model writer does not count the
 port driver. The views are still written without it, and ``flow/views.tcl``
 stops if any input has a driven transition.
 
+Merge-channel layout
+--------------------
+
+The make signoff of 01:03 from a clean checkout of ``f3817c2`` (sign-off run
+of 00:33) built the new layout, wrote its views at 00:18 and ran the check at
+00:33 as part of ``make checks``, ahead of the sign-off run. Both corners
+passed::
+
+    npu   input  setup    387        63.7        62.8       3.5  npu_eof
+    model_check: core_clk minimum period 693.8 ps in the model, 662.7 to 707.9 ps flat, over the 673 ps period
+    model_check: PASS corner ss
+    npu   input  setup    387       210.6       209.6       3.4  npu_eof
+    model_check: PASS corner ff
+
+=======================  ==============  =======  ========  ==============  =======  ========
+worst figure (ps)        SS flat         SS view  max diff  FF flat         FF view  max diff
+=======================  ==============  =======  ========  ==============  =======  ========
+NPU inputs, setup        63.7            62.8     3.5       210.6           209.6    3.4
+NPU inputs, hold         96.0            96.9     2.5       43.4            44.1     2.4
+npu_ready, late          573.8           573.8    0.0       322.0           322.5    0.4
+npu_ready, early         496.9           496.6    0.2       285.4           285.4    0.0
+det_ready, setup         42.3            41.9     0.4       172.7           172.4    0.3
+det_ready, hold          76.8            77.2     0.4       32.8            33.1     0.3
+det outputs, late        557.9           558.5    0.7       313.3           313.5    0.4
+det outputs, early       422.9           422.5    0.5       247.2           247.2    0.3
+ring inputs, setup       4114.2          4114.1   0.1       4504.5          4504.5   0.1
+ring inputs, hold        83.6            83.6     0.1       38.5            38.5     0.0
+ring_out, late           356.1           356.5    0.3       198.1           198.4    0.3
+ring_out, early          305.4           305.4    0.0       171.9           171.8    0.1
+core_clk minimum period  662.7 to 707.9  693.8    \-        462.3 to 473.6  462.3    \-
+ring_clk minimum period  957.1 to 967.6  957.1    \-        521.4 to 527.4  521.4    \-
+=======================  ==============  =======  ========  ==============  =======  ========
+
+The largest difference is now 3.5 ps, at the setup of ``npu_eof`` (1.9 ps at
+``ring_rst_n`` in the run of 23:46), still inside the 5 ps tolerance. The
+mean clock arrival measured flat was 326.3 ps (core_clk) and 172.5 ps
+(ring_clk) at SS, and 193.2 and 106.3 ps at FF.
+
+The SS view's core_clk minimum period came down from 696.4 to 693.8 ps, and
+flat timing with the common-path credit needs 662.7 ps. The ring_clk
+minimum period rose from 685.9 to 957.1 ps at SS and from 379.1 to 521.4 ps
+at FF, in the view and flat alike. That is still less than a tenth of the
+10 ns period. The check's logs do not name the path that sets it.
+
+The views' own logs (``build/views/run``) show the same routed block. Each
+corner's session timed it with the functional constraints less the driving
+cells before writing its view, at SS with +10.3 ps setup and +17.9 ps hold,
+and at FF with +164.5 ps setup and +8.7 ps hold. Each session extracted
+113,547 nets, and the SDC of each mode carries 413 driving cells. In both
+sessions the router's model writer warned that it leaves out path
+exceptions given with ``-through`` or ``-to``, so a view may be tighter
+than the block on such paths. The port figures above show no such
+difference.
+
 Open
 ----
 
-* The SS view gives core_clk a minimum period of 696.4 ps, 23.4 ps over the
-  period, where flat timing needs 662.5 ps. A top timed with this view
-  reports a minimum-period violation at the block's clock pin, which flat
-  timing does not confirm.
+* The SS view gives core_clk a minimum period of 693.8 ps in the make
+  signoff of 01:03, 20.8 ps over the period, where flat timing needs
+  662.7 ps (696.4 and 662.5 ps in the run of 23:46). A top timed with this
+  view reports a minimum-period violation at the block's clock pin, which
+  flat timing does not confirm.
 * The scan ports, ``scan_en`` and ``core_rst_n`` are not compared, and the
   views hold the functional mode only.
 * The small top has no wires, and pin capacitance enters only through the

@@ -19,12 +19,12 @@ run                                stage         WNS        TNS        hold     
 `full_signoff.rst`_ (20:35)        sign-off      +10.5 ps   0          +8.7 ps   3,519     0    15,770 um2
 `floorplan_congestion.rst`_ (H)    routed, ECO   +10.0 ps   0          +8.2 ps   22        0    \-
 `floorplan_congestion.rst`_ (P)    routed, ECO   +10.3 ps   0          +8.7 ps   34        0    \-
-``make signoff`` (00:58)           sign-off      +10.3 ps   0          +8.7 ps   34        0    15,750 um2
+``make signoff`` (01:03)           sign-off      +10.3 ps   0          +8.7 ps   34        0    15,750 um2
 =================================  ============  =========  =========  ========  ========  ===  ==========
 
 The runs A to P of ``floorplan_congestion.rst`` moved the run buffers
 around a merge channel and turned the record banks towards the decoder. H
-and P are listed; the record has the rest. ``make signoff`` of 00:58 rebuilt
+and P are listed; the record has the rest. ``make signoff`` of 01:03 rebuilt
 P from a clean checkout of ``f3817c2`` and repeated its figures exactly. Its
 sign-off run gave +15.1 ps setup and +8.6 ps hold, and ``release_1.0.rst``
 has the run on the release commit.
