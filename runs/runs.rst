@@ -20,6 +20,7 @@ run                                stage         WNS        TNS        hold     
 `floorplan_congestion.rst`_ (H)    routed, ECO   +10.0 ps   0          +8.2 ps   22        0    \-
 `floorplan_congestion.rst`_ (P)    routed, ECO   +10.3 ps   0          +8.7 ps   34        0    \-
 ``make signoff`` (01:03)           sign-off      +10.3 ps   0          +8.7 ps   34        0    15,750 um2
+`release_1.0.rst`_ (03:03)         sign-off      +10.3 ps   0          +8.7 ps   34        0    15,750 um2
 =================================  ============  =========  =========  ========  ========  ===  ==========
 
 The runs A to P of ``floorplan_congestion.rst`` moved the run buffers
@@ -42,3 +43,4 @@ registers, which the route check does not cover.
 .. _hold_memory_clocks.rst: hold_memory_clocks.rst
 .. _full_signoff.rst: full_signoff.rst
 .. _floorplan_congestion.rst: floorplan_congestion.rst
+.. _release_1.0.rst: release_1.0.rst
