@@ -69,7 +69,10 @@ C3        Global routing left 3,519 edges over the        M     The run buffers 
           adjusted capacity, because the merge logic            below the channel all record banks face, and    ``runs/floorplan_congestion.rst``
           reached the eastern run buffers over the              the A buffers stand upside down. 34 edges are
           macros on M6 and the record banks faced away          left (23 after repair), none over the full
-          from the decoder.                                     capacity.
+          from the decoder.                                     capacity. Zero is not reached: the macros'
+                                                                own buses take two thirds or more of M6, the
+                                                                only layer over a macro; runs Q to W and ten
+                                                                placer draws left 7 to 55.
 C4        The plan promised cells by unit, and only       L     Cells by unit from the synthesis that keeps     ``make units``; doc/plan.rst, Cells by unit
           registers were recorded. The decoder is 55%           the units, against the estimates, with the
           over its estimate.                                    reasons for the decoder and the sorter.

@@ -103,16 +103,105 @@ left alone because hold was met. The ECO now buffers every end short of its
 that margin inserted 958 buffers without moving either end and was not
 kept.
 
-What is open
-------------
+What is left, and why
+---------------------
 
 Global routing of P still leaves 34 gcells one track over the adjusted
 capacity (23 after the repairs at global route), none over the full
-capacity: 32 on M6, one each on M2 and M4. Most are at the east edge of
-record bank 1 (the tightest area is 164.2 to 166.4 um by 101.5 to
-103.7 um, at 104% of what detailed routing can fill), where the record
-write data from ingress and bank 0's read data cross bank 1 towards the
-record channel, and in the band's first row above the run buffers. Zero
-overflow was not reached. Detailed routing is clean. The maps
-before and after are ``doc/images/detpost_congestion_before.png`` and
+capacity: 32 on M6, one each on M2 and M4. Detailed routing is clean. The
+maps before and after are ``doc/images/detpost_congestion_before.png`` and
 ``doc/images/detpost_congestion.png``.
+
+Where the rest lies
+~~~~~~~~~~~~~~~~~~~
+
+The route guides of P were read against the pins. Of the 34 edges of the
+first route, 21 lie in the last gcell columns of record bank 1 before its
+pin edge, 5 at the pin edge of record bank 0 near its north end, 3 at the
+pin edge of run buffer B1 (the inner west one), 3 just behind bank 1's west
+edge, one at the pin edge of record bank 2 and one in the band. The 23 left
+after the repairs lie in the same places (11 at bank 1, 6 at B1).
+
+Over a macro, M6 is the only horizontal layer, with 6 tracks a gcell row
+after the 25% adjustment (8.9 tracks of 64 nm in a 0.57 um gcell). The
+macros' own buses fill most of it:
+
+* Bank 0's 256 read data pins sit 0.144 um apart in the lowest 36.7 um of
+  its pin edge, and the record select stands east of bank 1, so 256 wires
+  cross bank 1 in those 64 gcell rows: 4 of the 6 tracks of each row
+  (66%). Bank 3's read data cross bank 2 in the same way, and the write data
+  of banks 1 to 3 cross bank 0 and bank 1 in the next 36.7 um.
+* A run buffer column uses 80 of its 128 bits (4 keys of 20 bits), with
+  pins 0.288 um apart, so each of its read and write bands takes 2 tracks of
+  a row. Three buffers' nets cross B1 to reach the merge channel: where the
+  write bands of the two A buffers (upside down) and of B0 meet, 41.4 to
+  47.0 um above the core's edge, they take all 6 tracks; in the A buffers'
+  read bands (63.4 to 86.2 um) they take 4.
+
+Of the 194 nets that crossed the east column of bank 1 between 103.7 and
+124 um, 92 were bank 0's read data. Of the rest, 84 joined cells on both
+sides of the bank, among them partial selects of the record fetch that the
+placer had left west of bank 1 or under its corner and repair buffers legalized
+behind the bank; 7 were scan chains that zigzagged across it, and 11 read
+data of the other banks turning over it.
+
+Runs after P
+~~~~~~~~~~~~
+
+Each fix that the reading above supports was tried from the floorplan to
+global route, with P's settings and 4 threads (global placement gives the
+same result at 4 and at 8 threads: the first draw below repeats P's 34 and
+23 exactly). Overflow is the edges over the adjusted capacity after the
+first global route and, in brackets, after the repairs at global route.
+
+===  ==============================================================  ========  =============
+run  change from P                                                   overflow  placed HPWL
+===  ==============================================================  ========  =============
+Q    the record select's 512 cells in an inclusive region over the   298       726,864 um
+     record channel                                                  (250)
+R    after global placement, the select's cells west of the record   32 (17)   691,291 um
+     channel moved into it at their height
+S    scan chains walked one macro column at a time, and scan enable  33 (28)   691,291 um
+     leaves formed within a column
+RS   R and S                                                         25 (11)   691,291 um
+T    RS, each select cell beside what drives it (the first stage     32 (12)   691,291 um
+     beside its read data pins)
+U    T, the select's last stage at the channel's mouth               33 (30)   691,291 um
+V    P and RS routed without slack weights                           31 (29),  \-
+     (``-critical_nets_percentage 0``)                               19 (18)
+W    soft blockages over every channel narrower than 20 um           230       738,539 um
+                                                                     (189)
+===  ==============================================================  ========  =============
+
+Q shows why the select was not fenced: the placer keeps all other cells out
+of a region's box, and the record channel lost its decoder logic. S cut the
+scan chains' wire from 76.7 to 68.3 mm and the routed wire by 1%. W pushed
+the merge and sorter logic out of the narrow channels beside their pins;
+with RS it gave 331 (289), and on the second draw 361 (286).
+
+The draws of the placer (``global_placement -random_seed``) move the result
+more than any of these changes:
+
+======================  ===================================================  ===========
+configuration           overflow, seeds 1 to 5 (and 6 to 10 for P)           mean, 1-5
+======================  ===================================================  ===========
+P                       34 (23), 58 (25), 51 (30), 66 (37), 16 (7);           45 (24.4)
+                        60 (35), 32 (25), 48 (41), 75 (55), 41 (27)
+RS                      25 (11), 29 (26), 49 (28), 60 (43), 29 (13)           38 (24.2)
+T                       32 (12), 33 (21), 50 (35), 49 (26), 41 (30)           41 (24.8)
+======================  ===================================================  ===========
+
+RS and T lower the first route's overflow by about a sixth on the same
+draws, and leave the overflow after repair where it was. No run reached
+zero; the best was P's fifth draw, with 7 edges after repair. None of these
+changes was kept: the layout stays at P, whose sign-off run passed.
+
+What is open
+~~~~~~~~~~~~
+
+Zero overflow was not reached. The edges left over lie where the macros' own
+buses take two thirds or more of the only layer that crosses them, and the
+placer's draw moves them between 7 and 55. Removing them needs room that the
+frozen outline and the locked layers do not give: a record bank or run
+buffer out of line with the rest (so that no bus crosses another macro),
+a larger core, or a horizontal signal layer above M7, which the grid holds.

@@ -21,6 +21,8 @@ run                                stage         WNS        TNS        hold     
 `floorplan_congestion.rst`_ (P)    routed, ECO   +10.3 ps   0          +8.7 ps   34        0    \-
 ``make signoff`` (01:03)           sign-off      +10.3 ps   0          +8.7 ps   34        0    15,750 um2
 `release_1.0.rst`_ (03:03)         sign-off      +10.3 ps   0          +8.7 ps   34        0    15,750 um2
+`floorplan_congestion.rst`_ (Q-W)  global route  \-         \-         \-        19 - 361  \-   \-
+`floorplan_congestion.rst`_ seeds  global route  \-         \-         \-        16 - 75   \-   \-
 =================================  ============  =========  =========  ========  ========  ===  ==========
 
 The runs A to P of ``floorplan_congestion.rst`` moved the run buffers
@@ -29,6 +31,12 @@ and P are listed; the record has the rest. ``make signoff`` of 01:03 rebuilt
 P from a clean checkout of ``f3817c2`` and repeated its figures exactly. Its
 sign-off run gave +15.1 ps setup and +8.6 ps hold, and ``release_1.0.rst``
 has the run on the release commit.
+
+The runs Q to W and the placer's draws (seeds 1 to 10 of P, 1 to 5 of two
+variants) went from the floorplan to global route only, to find what the
+overflow left at P rests on. None reached zero and none was kept; the
+record gives each run's overflow before and after the repairs at global
+route, and why the rest stays.
 
 The run of 19:25 repeated that of 18:59 after a change to the comments of the
 constraints, and gave the same figures. The run of 18:36 was timed only by its
