@@ -191,8 +191,8 @@ RS                      25 (11), 29 (26), 49 (28), 60 (43), 29 (13)           38
 T                       32 (12), 33 (21), 50 (35), 49 (26), 41 (30)           41 (24.8)
 ======================  ===================================================  ===========
 
-RS and T lower the first route's overflow by about a sixth on the same
-draws, and leave the overflow after repair where it was. No run reached
+RS and T lower the first route's overflow on the same draws (a mean of 38
+and 41 against 45), and leave the overflow after repair where it was. No run reached
 zero; the best was P's fifth draw, with 7 edges after repair. None of these
 changes was kept: the layout stays at P, whose sign-off run passed.
 
