@@ -47,6 +47,8 @@ def read_sizes():
                     sizes[master] = (float(words[1]), float(words[3]))
                 elif words[:1] == ["CLASS"] and master and "CORE" in words[1:2] and "WELLTAP" in line:
                     sizes.setdefault("taps", set()).add(master)
+                elif words[:1] == ["CLASS"] and master and "CORE" in words[1:2] and "SPACER" in line:
+                    sizes.setdefault("fill", set()).add(master)
     return sizes
 
 
@@ -138,7 +140,10 @@ def main():
     # UTILIZATION
     unplaced = [name for name, _, x, _, _ in components if x is None]
     check(not unplaced, f"every instance is placed ({len(unplaced)} are not)")
-    area = sum(sizes[master][0] * sizes[master][1] for _, master, _, _, _ in components if master in sizes)
+    # Fill cells of a routed layout take no part in the utilization.
+    fill = sizes.get("fill", set())
+    area = sum(sizes[master][0] * sizes[master][1] for _, master, _, _, _ in components
+               if master in sizes and master not in fill)
     utilization = 100.0 * area / core_area
     check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
           f"utilization {utilization:.1f}% of the core lies within {UTILIZATION[0]:.0f} to {UTILIZATION[1]:.0f}%")
@@ -279,7 +284,8 @@ def main():
 
     # THRESHOLD VOLTAGE
     cells = [master for _, master, _, _, _ in components
-             if master in sizes and master not in MEMORIES and master not in sizes.get("taps", ())]
+             if master in sizes and master not in MEMORIES and master not in sizes.get("taps", ())
+             and master not in fill]
     slvt = 100.0 * sum(1 for master in cells if master.endswith("_SL")) / max(1, len(cells))
     check(slvt <= SLVT_LIMIT, f"SLVT share {slvt:.1f}% of {len(cells)} cells, at most {SLVT_LIMIT:.0f}%")
 

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 import re
 
-from planted import built_file, fail, replace
+from planted import argument, built_file, fail, replace
 
-path = built_file("build/flow/detpost_placed.def")
+path = built_file(argument("build/flow/detpost_placed.def"))
 text = path.read_text()
 die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
 

@@ -20,6 +20,11 @@ def built_file(relative):
     return path
 
 
+# A script damages the file that its first argument names, or its own default.
+def argument(default):
+    return sys.argv[1] if len(sys.argv) > 1 else default
+
+
 # The damaged file is written beside the original and renamed over it, which
 # leaves a file that the copy shares by a hard link untouched.
 def replace(path, data):

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 import re
 
-from planted import built_file, fail, replace
+from planted import argument, built_file, fail, replace
 
 listing = built_file("build/flow/results/asap7/detpost/base/scan_chains.tsv")
-path = built_file("build/checks/scan/detpost_stitched.v")
+path = built_file(argument("build/checks/scan/detpost_stitched.v"))
 
 # The middle flop of chain 3 takes its scan input from its own D net.
 chain = [line.split("\t")[1] for line in listing.read_text().splitlines() if line.startswith("3\t")]

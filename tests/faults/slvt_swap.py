@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 import re
 
-from planted import built_file, fail, replace
+from planted import argument, built_file, fail, replace
 
-path = built_file("build/flow/detpost_routed.def")
+path = built_file(argument("build/flow/detpost_routed.def"))
 text = path.read_text()
 start = text.index("\nCOMPONENTS ")
 end = text.index("\nEND COMPONENTS", start)

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-from planted import built_file, fail, replace
+from planted import argument, built_file, fail, replace
 
-path = built_file("build/flow/check_route.spef")
+path = built_file(argument("build/flow/check_route.spef"))
 data = path.read_bytes()
 
 # Cut at a net's start, so the file still reads and only the share falls.
