@@ -126,6 +126,38 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	rm -f $(RESULTS)/6_*
 	$(ORFS) finish
 
+# TIMING ECO
+# Release 1.1 speeds up the paths into the root clock gate's enable on the
+# routed database of release 1.0, which stays as it is (runs/eco1_timing.rst).
+# The ECO's layout is finished as a flow variant of its own.
+ECO_VARIANT := eco1
+ECO_RESULTS := $(LAYOUT)/results/asap7/detpost/$(ECO_VARIANT)
+ECO_REPORTS := $(LAYOUT)/reports/asap7/detpost/$(ECO_VARIANT)
+ECO_LOGS := $(LAYOUT)/logs/asap7/detpost/$(ECO_VARIANT)
+ECO_ROOT_GATE := u_clkrst.u_gate_root.u_icg
+ECO_TIMING_FILES := flow/eco_timing.tcl flow/set_rc.tcl $(FUNC_SDC)
+ORFS_ECO := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(SETUP))/flow/config.mk \
+  WORK_HOME=$(abspath $(LAYOUT)) FLOW_VARIANT=$(ECO_VARIANT) OPENROAD_EXE=$(ROUTER) NUM_CORES=8 \
+  -o $(abspath $(ECO_RESULTS))/5_route.odb -o $(abspath $(ECO_RESULTS))/5_route.sdc
+
+.PHONY: eco eco-final
+eco: $(ECO_RESULTS)/5_route.odb
+eco-final: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(addprefix $(SETUP)/,$(ECO_TIMING_FILES))
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	DATABASE=$(abspath $<) OUTPUT=$(abspath $@) SDC=$(abspath $(SETUP))/$(FUNC_SDC) \
+	  SPEF=$(abspath $(ECO_RESULTS))/5_route.spef REPORTS=$(abspath $(ECO_REPORTS)) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  SETUP_MARGIN=$(ECO_SETUP_MARGIN) ROOT_GATE=$(ECO_ROOT_GATE) NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	  SET_RC=$(abspath $(SETUP))/flow/set_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call router_script,$(SETUP)/flow/eco_timing.tcl) 2>&1 | tee $(ECO_LOGS)/5_5_eco_timing.log
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
+	rm -f $(ECO_RESULTS)/6_*
+	$(ORFS_ECO) finish
+
 # The sign-off command and the picture tools read DEF, not the router's database.
 $(LAYOUT)/detpost_%.def: $(LAYOUT)/detpost_%.odb
 	DATABASE=$(abspath $<) DEF=$(abspath $@) $(call router_script,flow/write_def.tcl)
@@ -136,19 +168,28 @@ $(LAYOUT)/detpost_placed.odb: $(RESULTS)/3_place.odb
 $(LAYOUT)/detpost_routed.odb: $(RESULTS)/5_route.odb
 	cp $< $@
 
+$(LAYOUT)/detpost_eco1_routed.odb: $(ECO_RESULTS)/5_route.odb
+	cp $< $@
+
 # CHECKS
-.PHONY: check-floorplan check-route early equivalence timing-placed
+.PHONY: check-floorplan check-route check-route-eco early equivalence timing-placed
 timing-placed: $(RESULTS)/3_place.odb
 	DATABASE=$(abspath $<) SDC=$(FUNC_SDC) SET_RC=flow/set_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 	  REPORT=$(abspath $(LAYOUT))/placed_timing.rpt $(call router_script,flow/report_timing.tcl)
 
-check-floorplan: $(LAYOUT)/detpost_placed.def
+# The placed layout by default; the ECO's routed layout keeps its places.
+FLOORPLAN_DEF ?= $(LAYOUT)/detpost_placed.def
+check-floorplan: $(FLOORPLAN_DEF)
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/check_targets.py --def $< --config flow/config.mk \
 	  --chains $(REPORTS)/scan_chains.txt
 
 check-route: $(RESULTS)/5_route.odb
 	DATABASE=$(abspath $<) PENDING=signoff/pending REPORTS=$(abspath $(REPORTS)) SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SPEF=$(abspath $(LAYOUT))/check_route.spef $(call router_script,flow/check_route.tcl) | tee $(LAYOUT)/check_route.log
+
+check-route-eco: $(ECO_RESULTS)/5_route.odb
+	DATABASE=$(abspath $<) PENDING=signoff/pending REPORTS=$(abspath $(ECO_REPORTS)) SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SPEF=$(abspath $(LAYOUT))/eco1_check_route.spef $(call router_script,flow/check_route.tcl) | tee $(LAYOUT)/eco1_check_route.log
 
 early: $(LAYOUT)/detpost_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
@@ -191,40 +232,49 @@ doc/images/detpost_congestion.png: $(LAYOUT)/detpost_placed.def $(RESULTS)/5_rou
 # Each corner's timing view is written in a session of its own, from the
 # functional constraints without the port driver, which some model writers
 # count into every arc. The same session extracts that corner's SPEF. The
-# mode constraints are written as the routed block resolves them.
+# mode constraints are written as the routed block resolves them. The views
+# of the ECO's layout are the hand-off; those of release 1.0 are built beside
+# them for its own checks.
 VIEWS := $(BUILD)/views
-VIEWS_RUN := $(VIEWS)/run
+BASE_VIEWS := $(BUILD)/views_1.0
 VIEW_CORNERS := ss ff
 VIEW_MODES := func shift
 MEMORY_LEFS := $(patsubst $(PLATFORM_DIR)/lib/NLDM/%.lib,$(PLATFORM_DIR)/lef/%.lef,$(MEMORY_LIBS))
-VIEW_SETTINGS = NUM_CORES=4 PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(abspath $(RESULTS))/5_route.odb VIEWS=$(abspath $(VIEWS))
+view_files = $(foreach corner,$(VIEW_CORNERS),$(1)/detpost_$(corner).lib $(1)/detpost_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(1)/detpost_$(mode).sdc) $(1)/detpost.lef $(1)/detpost.v $(1)/detpost.gds
 
-.PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/detpost_$(corner).lib $(VIEWS)/detpost_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),$(VIEWS)/detpost_$(mode).sdc) $(VIEWS)/detpost.lef $(VIEWS)/detpost.v $(VIEWS)/detpost.gds
+.PHONY: views views-1.0
+views: $(call view_files,$(VIEWS))
+views-1.0: $(call view_files,$(BASE_VIEWS))
 
-$(VIEWS_RUN)/model.sdc: $(FUNC_SDC)
-	mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+# $(call view_rules,FOLDER,ROUTED DATABASE,FINAL GDS)
+define view_rules
+$(1)/run/model.sdc: $(FUNC_SDC)
+	mkdir -p $$(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
 
-$(VIEWS)/detpost_%.lib $(VIEWS)/detpost_%.spef: $(RESULTS)/5_route.odb $(VIEWS_RUN)/model.sdc flow/views.tcl flow/views_libs.tcl
-	$(VIEW_SETTINGS) CORNER=$* SDC=$(abspath $(VIEWS_RUN))/model.sdc \
-	  $(call router_script,flow/views.tcl) 2>&1 | tee $(VIEWS_RUN)/views_$*.log
+$(1)/detpost_%.lib $(1)/detpost_%.spef: $(2) $(1)/run/model.sdc flow/views.tcl flow/views_libs.tcl
+	NUM_CORES=4 PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(abspath $(2)) VIEWS=$(abspath $(1)) CORNER=$$* \
+	  SDC=$(abspath $(1))/run/model.sdc $(call router_script,flow/views.tcl) 2>&1 | tee $(1)/run/views_$$*.log
 
-$(VIEWS)/detpost_%.sdc: constraints/detpost_%.sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/detpost_$(corner).spef) \
+$(1)/detpost_%.sdc: constraints/detpost_%.sdc $(foreach corner,$(VIEW_CORNERS),$(1)/detpost_$(corner).spef) \
   flow/views_sdc.tcl flow/views_libs.tcl
-	$(VIEW_SETTINGS) SDC=$(abspath $<) OUTPUT=$(abspath $@) \
-	  $(call router_script,flow/views_sdc.tcl) 2>&1 | tee $(VIEWS_RUN)/sdc_$*.log
+	NUM_CORES=4 PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(abspath $(2)) VIEWS=$(abspath $(1)) SDC=$$(abspath $$<) \
+	  OUTPUT=$$(abspath $$@) $(call router_script,flow/views_sdc.tcl) 2>&1 | tee $(1)/run/sdc_$$*.log
 
-$(VIEWS)/detpost.lef $(VIEWS)/detpost.v &: $(RESULTS)/5_route.odb flow/views_abstract.tcl
-	mkdir -p $(VIEWS_RUN)
-	$(VIEW_SETTINGS) $(call router_script,flow/views_abstract.tcl) 2>&1 | tee $(VIEWS_RUN)/abstract.log
+$(1)/detpost.lef $(1)/detpost.v &: $(2) flow/views_abstract.tcl
+	mkdir -p $(1)/run
+	NUM_CORES=4 PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(abspath $(2)) VIEWS=$(abspath $(1)) \
+	  $(call router_script,flow/views_abstract.tcl) 2>&1 | tee $(1)/run/abstract.log
 
 # The memories enter the GDS with the pins and outlines of their LEF views.
-$(VIEWS)/detpost.gds: $(RESULTS)/6_final.gds flow/views_gds.py
-	mkdir -p $(VIEWS_RUN)
-	klayout -zz -r flow/views_gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd gds=$< -rd out=$@ \
-	  -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(MEMORY_LEFS)" 2>&1 | tee $(VIEWS_RUN)/gds.log
+$(1)/detpost.gds: $(3) flow/views_gds.py
+	mkdir -p $(1)/run
+	klayout -zz -r flow/views_gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd gds=$$< -rd out=$$@ \
+	  -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(MEMORY_LEFS)" 2>&1 | tee $(1)/run/gds.log
+endef
+$(eval $(call view_rules,$(VIEWS),$(ECO_RESULTS)/5_route.odb,$(ECO_RESULTS)/6_final.gds))
+$(eval $(call view_rules,$(BASE_VIEWS),$(RESULTS)/5_route.odb,$(RESULTS)/6_final.gds))
 
 # SIGN-OFF
 .PHONY: ci signoff clean
@@ -234,18 +284,32 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci || status=1; \
 	$(MAKE) --keep-going route check-route equivalence early check-floorplan reset-check scan-shift \
 	  $(LAYOUT)/detpost_routed.def slvt-share || status=1; \
+	$(MAKE) --keep-going check-route-eco $(LAYOUT)/detpost_eco1_routed.def || status=1; \
+	$(MAKE) --keep-going slvt-share CHECKS=$(ECO_CHECKS) SLVT_DESIGN=$(LAYOUT)/detpost_eco1_routed.def || status=1; \
 	exit $$status
 
-# The own checks run first, since the sign-off replays their faults on what
-# they build. Both always run, and the target fails at the end. The sign-off
-# runs without make's flags, which its fault replays would otherwise inherit.
+# The own checks of each layout run first, since the sign-off replays their
+# faults on what they build. All always run, and the target fails at the end.
+# The sign-off runs without make's flags, which its fault replays would
+# otherwise inherit. Release 1.0 and its ECO are signed off one after the
+# other, each with its own configuration.
+ECO_SIGNOFF_CONFIG := signoff/detpost_eco1.toml
+ECO_CHECKS := $(BUILD)/checks/$(ECO_VARIANT)
+ECO_ROUTED_DEF := $(LAYOUT)/detpost_eco1_routed.def
+ECO_SPEF := $(LAYOUT)/eco1_check_route.spef
 SIGNOFF_ARGS ?=
-signoff: final views $(LAYOUT)/detpost_routed.def $(LAYOUT)/detpost_placed.def check-route
+signoff: final views-1.0 $(LAYOUT)/detpost_routed.def $(LAYOUT)/detpost_placed.def check-route \
+  eco-final views $(ECO_ROUTED_DEF) check-route-eco
 	status=0; \
 	$(MAKE) checks check-floorplan CLOCK_SLOW_SPEF=$(LAYOUT)/check_route.spef CLOCK_FAST_SPEF=$(LAYOUT)/check_route.spef \
-	  POWER_SPEF=$(LAYOUT)/check_route.spef || status=1; \
+	  POWER_SPEF=$(LAYOUT)/check_route.spef MODEL_VIEWS=$(BASE_VIEWS) || status=1; \
+	$(MAKE) slvt-share scan-shift reset-check-netlist idle-power clock-report check-model check-floorplan \
+	  CHECKS=$(ECO_CHECKS) SLVT_DESIGN=$(ECO_ROUTED_DEF) CLOCK_DESIGN=$(ECO_ROUTED_DEF) FLOORPLAN_DEF=$(ECO_ROUTED_DEF) \
+	  SCAN_DATABASE=$(ECO_RESULTS)/5_route.odb RESET_NETLIST=$(ECO_CHECKS)/scan/detpost_stitched.v \
+	  CLOCK_SLOW_SPEF=$(ECO_SPEF) CLOCK_FAST_SPEF=$(ECO_SPEF) POWER_SPEF=$(ECO_SPEF) MODEL_VIEWS=$(VIEWS) || status=1; \
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps $(BUILD)/views $(BUILD)/equivalence
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps $(BUILD)/views $(BUILD)/views_1.0 $(BUILD)/equivalence
