@@ -147,7 +147,8 @@ eco-final: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb $(addprefix $(SETUP)/,$(ECO_TIMING_FILES))
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	@# The flow writes 5_route.sdc only in its final stage, as a copy of this.
+	cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_route.sdc
 	DATABASE=$(abspath $<) OUTPUT=$(abspath $@) SDC=$(abspath $(SETUP))/$(FUNC_SDC) \
 	  SPEF=$(abspath $(ECO_RESULTS))/5_route.spef REPORTS=$(abspath $(ECO_REPORTS)) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  SETUP_MARGIN=$(ECO_SETUP_MARGIN) ROOT_GATE=$(ECO_ROOT_GATE) NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' \
