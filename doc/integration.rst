@@ -10,21 +10,57 @@ the top level what it needs to place, supply, clock and time the copies.
 Port behaviour, formats and the register map are in ``doc/interface.rst``
 (*detpost interface*), which we cite by section rather than repeat.
 
-Unless a figure names another run, it comes from the make signoff of 01:03
-from a clean checkout of ``f3817c2`` (sign-off run of 00:33). That run built
-the layout with the run buffers in two groups around the merge channel and
-``core_clk`` in the middle of that channel (``doc/plan.rst``, *Floorplan*),
-and passed every check that applies (``build/signoff/detpost/report.json``,
-figures in ``runs/signoff.csv``).
+This is release 1.1. Its layout is that of release 1.0 after a timing ECO
+that moved 17 cells to their SLVT twins (*Changes since release 1.0*,
+below). Figures that the ECO changes come from the make signoff of 08:22
+to 10:03 from a clean checkout of ``8690a1b``, which built and signed off
+both layouts. The others come from the make signoff of 01:03
+from a clean checkout of ``f3817c2`` (sign-off run of 00:33), on the layout
+of release 1.0, and hold for 1.1 because the ECO left the outline, pins,
+placement, clock tree and wires as they were. That run built the layout
+with the run buffers in two groups around the merge channel and
+``core_clk`` in the middle of that channel (``doc/plan.rst``,
+*Floorplan*), and passed every check that applies
+(``build/signoff/detpost/report.json``, figures in ``runs/signoff.csv``).
+
+Changes since release 1.0
+-------------------------
+
+Release 1.0's SS timing view gave core_clk a minimum period of 693.8 ps,
+over the 673 ps period. The view times the enable of the clock gate at the
+clock root as if its source registers were clocked at about the latest
+clock arrival in the block, 69 to 102 ps after their own arrival, and those
+paths set the figure (``runs/eco1_timing.rst``). Release 1.1 moves the
+logic cells on the seven paths into that enable, and six of their source
+registers, to SLVT: 17 cells, each in its place with the same footprint and
+pins.
+
+=====================================  ==============  ==============
+figure                                 1.0             1.1
+=====================================  ==============  ==============
+core_clk minimum period, SS view       693.8 ps        662.7 ps
+core_clk minimum period, FF view       462.3 ps        462.3 ps
+``npu_ready`` clock to output, SS      573.8 ps late   556.3 ps late
+``npu_ready`` clock to output, FF      285.4 ps early  280.2 ps early
+NPU inputs, hold left at FF            44.1 ps         42.1 ps
+SLVT logic cells                       190             207
+=====================================  ==============  ==============
+
+The view figures are those of ``make check-model`` in the make signoff of
+08:22, and the SLVT count that of ``make slvt-share``. Everything else that
+the top sees is as in 1.0: the LEF is the same file, and the sign-off
+compared the 1.1 layout with that of 1.0 and found the ports, pins, pin
+order, outline, logic, clock tree and placement unchanged.
 
 Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views`` from the
-routed database (``5_route.odb``, after the hold ECO) and the final GDS of
-the same layout. Nothing in it is committed. It depends on the layout, so
-on a changed layout make runs the layout flow first. In the make signoff of
-01:03 it took 51 s on 4 threads.
+routed database of the timing ECO (``eco1/5_route.odb``) and the final GDS
+of the same layout. ``make views-1.0`` writes those of release 1.0 into
+``build/views_1.0``. Nothing in either is committed. They depend on the
+layout, so on a changed layout make runs the layout flow and the ECO first.
+In the make signoff of 01:03 the views of 1.0 took 51 s on 4 threads.
 
 ==========================  ============================================  ==========================
 file                        contents                                      written by
@@ -219,14 +255,15 @@ No path runs from an input port to an output port inside the block, and
 come straight from flip-flops.
 
 With these budgets used exactly, the views leave the following on the
-block's side (``make check-model`` in the make signoff of 01:03, view
-figures). Setup binds at SS and hold at FF.
+block's side (``make check-model`` on the views of 1.1, view figures;
+the rows without ``npu_ready`` and the NPU inputs' hold are as in the make
+signoff of 01:03). Setup binds at SS and hold at FF.
 
 ====================  ==============  ==============  ==========================
 ports                 setup, SS (ps)  hold, FF (ps)   clock to output, SS / FF
 ====================  ==============  ==============  ==========================
-NPU inputs            62.8            44.1            \-
-``npu_ready``         \-              \-              573.8 / 285.4 ps
+NPU inputs            62.8            42.1            \-
+``npu_ready``         \-              \-              556.3 / 280.2 ps
 ``det_ready``         41.9            33.1            \-
 detection outputs     \-              \-              558.5 / 247.2 ps
 ring inputs           4114.1          38.5            \-
@@ -338,33 +375,30 @@ ingress control) keep switching, and no data net toggles
 ===========================================  ==========  ===========================================
 figure                                       value       run
 ===========================================  ==========  ===========================================
-total power, workload at TT                  96.52 mW    sign-off run of 00:33
-memories, workload (estimate)                75.70 mW    sign-off run of 00:33
-standard cells, full load                    35.308 mW   ``make idle-power`` with the routed wires
-standard cells, idle with ring_clk running   0.395 mW    ``make idle-power`` with the routed wires
+total power, workload at TT                  96.52 mW    sign-off of 1.1 (make signoff of 08:22)
+memories, workload (estimate)                75.70 mW    sign-off of 1.1 (make signoff of 08:22)
+standard cells, full load                    35.311 mW   ``make idle-power`` with the routed wires
+standard cells, idle with ring_clk running   0.397 mW    ``make idle-power`` with the routed wires
 idle against full load (limit 15%)           1.1%        ``make idle-power`` with the routed wires
 memories, idle (leakage, estimate)           1.80 mW     ``make idle-power`` with the routed wires
 ===========================================  ==========  ===========================================
 
 The idle-power figures were taken at TT on the routed netlist with the
 route check's SPEF, over a full-load window of 45.2 us and an idle window of
-21.0 us of the workload test, by ``make idle-power`` in the make signoff of
-01:03. The top should budget about 97 mW a copy at full load and about
+21.0 us of the workload test, by ``make idle-power`` on the ECO's layout in
+the make signoff of 08:22 (0.395 and 35.308 mW on the layout of 1.0 in the
+make signoff of 01:03). The top should budget about 97 mW a copy at full load and about
 2.2 mW idle, and note that most of both is the memories' estimate.
 
 Open points
 -----------
 
-* The SS Liberty view gives core_clk a minimum period of 693.8 ps, over the
-  673 ps period, while flat timing of the block needs 662.7 ps
-  (``runs/model_check.rst``). The view cannot credit the clock path that
-  launch and capture share inside the block. A top timed with it will
-  report a minimum-period violation at the block's clock pin that flat
-  timing does not confirm.
 * Memory timing and power rest on typical-only views, as above.
-* Equivalence of the final netlist with the RTL was proved for all but 232
-  of its 60,952 compare points, the decoder's area products among them.
-  Those 232 rest on 64 random runs of 20,000 cycles, which found no
+* Equivalence of the final netlist of 1.1 with the RTL was proved for all
+  but 232 of its 60,952 compare points in its sign-off run of the make
+  signoff of 08:22, the decoder's area products among them (369 in the 1.0
+  run of the same make signoff; the count moves from run to run). Those
+  points rest on 64 random runs of 20,000 cycles, which found no
   difference. Both equivalence checks held ``scan_en`` at 0 and left the
   scan outputs out.
 * The kit's DRC deck ran on 152 of the die's 760 windows, and its markers

@@ -147,11 +147,17 @@ difference.
 Open
 ----
 
-* The SS view gives core_clk a minimum period of 693.8 ps in the make
-  signoff of 01:03, 20.8 ps over the period, where flat timing needs
-  662.7 ps (696.4 and 662.5 ps in the run of 23:46). A top timed with this
-  view reports a minimum-period violation at the block's clock pin, which
-  flat timing does not confirm.
+* Closed in release 1.1: the SS view gave core_clk a minimum period of
+  693.8 ps in the make signoff of 01:03, 20.8 ps over the period, where
+  flat timing needs 662.7 ps (696.4 and 662.5 ps in the run of 23:46). The
+  view took that figure from the enable of the root clock gate, not from a
+  missing credit on the register paths (``eco1_timing.rst``). After the
+  timing ECO the check gives, on the views of the ECO's layout::
+
+      model_check: core_clk minimum period 662.7 ps in the model, 662.7 to 707.9 ps flat
+      model_check: core_clk minimum period 462.3 ps in the model, 462.3 to 473.6 ps flat
+
+  at SS and FF, and every port figure within 3.5 ps of flat timing.
 * The scan ports, ``scan_en`` and ``core_rst_n`` are not compared, and the
   views hold the functional mode only.
 * The small top has no wires, and pin capacitance enters only through the

@@ -20,3 +20,24 @@ detpost,synth_cells,83078
 detpost,timed_endpoints,81914
 detpost,topk_cycles_times_width,35472
 detpost,wire_length_um,852859
+detpost_eco1,bench_busy_end_ns,58364
+detpost_eco1,bench_idle_end_ns,79369
+detpost_eco1,bench_ingress_stall_cycles,0
+detpost_eco1,bench_nms_excess_cycles,-59
+detpost_eco1,bench_sort_width,16
+detpost_eco1,bench_survivors,4096
+detpost_eco1,bench_topk_cycles,2217
+detpost_eco1,cell_area_um2,15750.3
+detpost_eco1,core_area_um2,69013.6
+detpost_eco1,die_area_um2,71439.7
+detpost_eco1,excepted_endpoints,1792
+detpost_eco1,exceptions,22
+detpost_eco1,hold_slack_ns,0.008624
+detpost_eco1,max_delays_ns,0.673
+detpost_eco1,period_ns,0.673
+detpost_eco1,power_mw,96.5226
+detpost_eco1,setup_slack_ns,0.015115
+detpost_eco1,synth_cells,83078
+detpost_eco1,timed_endpoints,81914
+detpost_eco1,topk_cycles_times_width,35472
+detpost_eco1,wire_length_um,852859
