@@ -26,6 +26,7 @@ run                                stage         WNS        TNS        hold     
 `eco1_timing.rst`_ 1 (06:43)       timing ECO    +15.6 ps   0          +8.7 ps   \-        0    \-
 `eco1_timing.rst`_ 2 (07:33)       timing ECO    +10.3 ps   0          +8.7 ps   \-        0    \-
 ``make signoff`` 1.1 (10:03)       sign-off      +10.3 ps   0          +8.7 ps   34        0    15,750 um2
+`release_1.1.rst`_ (10:39)         sign-off      +10.3 ps   0          +8.7 ps   34        0    15,750 um2
 =================================  ============  =========  =========  ========  ========  ===  ==========
 
 The runs A to P of ``floorplan_congestion.rst`` moved the run buffers
@@ -50,7 +51,8 @@ that make runs. Neither added, moved or resized a cell to another
 footprint, so the routing is that of P. ``make signoff`` of 08:22 to 10:03
 rebuilt P and the ECO from a clean checkout of ``8690a1b``; its row gives
 the route check of the ECO's layout, which equals that of P, and both
-sign-off runs gave +15.1 ps setup and +8.6 ps hold.
+sign-off runs gave +15.1 ps setup and +8.6 ps hold, as did the release run
+on the ECO's configuration in ``release_1.1.rst``.
 
 The run of 19:25 repeated that of 18:59 after a change to the comments of the
 constraints, and gave the same figures. The run of 18:36 was timed only by its
@@ -67,3 +69,4 @@ registers, which the route check does not cover.
 .. _floorplan_congestion.rst: floorplan_congestion.rst
 .. _release_1.0.rst: release_1.0.rst
 .. _eco1_timing.rst: eco1_timing.rst
+.. _release_1.1.rst: release_1.1.rst
