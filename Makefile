@@ -307,7 +307,8 @@ signoff: final views-1.0 $(LAYOUT)/detpost_routed.def $(LAYOUT)/detpost_placed.d
 	$(MAKE) slvt-share scan-shift reset-check-netlist idle-power clock-report check-model check-floorplan \
 	  CHECKS=$(ECO_CHECKS) SLVT_DESIGN=$(ECO_ROUTED_DEF) CLOCK_DESIGN=$(ECO_ROUTED_DEF) FLOORPLAN_DEF=$(ECO_ROUTED_DEF) \
 	  SCAN_DATABASE=$(ECO_RESULTS)/5_route.odb RESET_NETLIST=$(ECO_CHECKS)/scan/detpost_stitched.v \
-	  CLOCK_SLOW_SPEF=$(ECO_SPEF) CLOCK_FAST_SPEF=$(ECO_SPEF) POWER_SPEF=$(ECO_SPEF) MODEL_VIEWS=$(VIEWS) || status=1; \
+	  CLOCK_SLOW_SPEF=$(ECO_SPEF) CLOCK_FAST_SPEF=$(ECO_SPEF) POWER_SPEF=$(ECO_SPEF) MODEL_VIEWS=$(VIEWS) \
+	  MODEL_PERIOD_BOUND=1 || status=1; \
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -162,3 +162,24 @@ Open
   views hold the functional mode only.
 * The small top has no wires, and pin capacitance enters only through the
   driver's delay. There is no TT view.
+
+Period bound
+------------
+
+After release 1.1 the check can also hold each view's minimum period to
+the clock's period: with ``MODEL_PERIOD_BOUND=1`` a view over it fails, and
+``make signoff`` sets that for the ECO's views (release 1.0's views, which
+give 693.8 ps at SS, are checked without it). We ran it at 10:05 on the
+views of both layouts in the main build::
+
+    make check-model CHECKS=build/checks/bound_eco MODEL_VIEWS=build/views MODEL_PERIOD_BOUND=1
+    model_check: core_clk minimum period 662.7 ps in the model, 662.7 to 707.9 ps flat
+    model_check: PASS corner ss
+    model_check: PASS corner ff
+
+    make check-model CHECKS=build/checks/bound_base MODEL_VIEWS=build/views_1.0 MODEL_PERIOD_BOUND=1
+    model_check: core_clk minimum period 693.8 ps in the model, 662.7 to 707.9 ps flat, over the 673 ps period
+    model_check: FAIL 1 figures of corner ss lie more than 5 ps off flat timing or over a clock's period
+
+The first exited with 0 and the second with 2. The release runs of 1.1
+predate this bound; their check passed on the same 662.7 ps.

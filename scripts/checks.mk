@@ -101,6 +101,7 @@ MODEL_NETLIST ?= $(MODEL_VIEWS)/detpost.v
 MODEL_SS_LIB ?= $(MODEL_VIEWS)/detpost_ss.lib
 MODEL_FF_LIB ?= $(MODEL_VIEWS)/detpost_ff.lib
 MODEL_TOLERANCE_PS ?= 5
+MODEL_PERIOD_BOUND ?= 0
 MODEL_TIMEOUT ?= 900
 
 # $(call model_corner,CORNER,LIBERTY CORNER,MODEL)
@@ -110,7 +111,7 @@ define model_corner
   timeout $(MODEL_TIMEOUT) $(call router_script,scripts/model_check.tcl) > $(CHECKS)/model/flat_$(1).log 2>&1 || \
   { grep 'model_check\|Error' $(CHECKS)/model/flat_$(1).log; echo "model_check: FAIL flat run of corner $(1)"; exit 1; }
 @MODEL_ROLE=model MODEL_CORNER=$(1) MODEL_CELL_LIBS="$(call clock_libs,$(2))" MODEL_LIB=$(3) \
-  MODEL_WORK=$(CHECKS)/model MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) \
+  MODEL_WORK=$(CHECKS)/model MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) MODEL_PERIOD_BOUND=$(MODEL_PERIOD_BOUND) \
   timeout $(MODEL_TIMEOUT) $(call router_script,scripts/model_check.tcl) 2>&1 | grep -v '^read \|^Warning' | tee $(CHECKS)/model/model_$(1).log
 endef
 

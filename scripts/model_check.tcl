@@ -31,6 +31,9 @@ set role [need MODEL_ROLE]
 set corner [need MODEL_CORNER]
 set work [need MODEL_WORK]
 set tolerance [need MODEL_TOLERANCE_PS]
+# With MODEL_PERIOD_BOUND=1 a minimum period over the clock's period fails
+# too; release 1.0's views, which give one, are checked without it.
+set period_bound [expr {[info exists ::env(MODEL_PERIOD_BOUND)] && $::env(MODEL_PERIOD_BOUND) eq "1"}]
 set figures_file [file join $work flat_$corner.txt]
 set top_file [file join $work top.v]
 if {$role ni {flat model}} {
@@ -300,9 +303,12 @@ foreach {clock period} $periods {
   if {!$within} {
     incr failed
   }
+  if {$period_bound && $value > $period} {
+    incr failed
+  }
 }
 
 if {$failed} {
-  fail "$failed figures of corner $corner lie more than $tolerance ps off flat timing"
+  fail "$failed figures of corner $corner lie more than $tolerance ps off flat timing[expr {$period_bound ? " or over a clock's period" : ""}]"
 }
 puts "model_check: PASS corner $corner"
