@@ -191,12 +191,29 @@ Only two attempts were needed; no target of the ECO is missed.
 Worst paths by class
 ~~~~~~~~~~~~~~~~~~~~
 
-The ECO does not touch the register-to-register paths, so the flat classes
-of ``timing_paths.rst`` stand as they were (decode products +15.1 ps at SS,
-``det_ready`` +17.6, merge loop +20.1, IoU +20.6, memory read +51.9 in the
-sign-off run of 1.0). The class that set the view, the root gate's enable,
-went from +48.4 to +83.9 ps flat, and from 693.8 to under 662.7 ps in the
-view.
+Worst setup slack in func mode by path class, from
+``python3 scripts/timing_paths.py build/signoff/detpost`` and
+``build/signoff/detpost_eco1`` on the two sign-off runs of the make signoff
+below (all at SS; the class names are those of ``timing_paths.rst``):
+
+==============================  ==========  ==========
+class                           1.0 (ps)    1.1 (ps)
+==============================  ==========  ==========
+decode products                 +15.1       +15.1
+merge loop                      +20.1       +20.1
+IoU compare                     +20.6       +20.6
+``det_ready`` to egress         +17.6       +21.4
+other                           +26.7       +26.7
+memory read                     +51.9       +51.9
+hold, scan shift (FF)           +8.6        +8.6
+==============================  ==========  ==========
+
+The ECO leaves the register-to-register classes as they were. ``det_ready``
+into ``egress_busy`` gained 3.8 ps, since that register is now SLVT and
+needs less setup; the other hold classes moved by 0.1 ps at most. The class
+that set the view, the root gate's enable, is not among the worst flat paths
+at all: it went from +48.4 to +83.9 ps flat (table above), and from 693.8
+to under 662.7 ps in the view.
 
 Sign-off
 --------
