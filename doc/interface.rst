@@ -202,16 +202,30 @@ Non-maximum suppression
 -----------------------
 
 Candidates are taken in top-k order. A candidate is suppressed when a
-box already kept in this frame has the same class and
+box already kept in this frame overlaps it by
 
     inter > sarea(candidate) + sarea(kept)
 
 where ``inter = max(0, min(x2) - max(x1)) * max(0, min(y2) - max(y1))``
 over the two boxes (Q24.8, exact). This is IoU > t without a divider.
-Otherwise the candidate is kept and a detection record is sent. Once 256
-boxes are kept, the remaining candidates are dropped and the summary
-follows. The ``ceil(kept/4)`` rate rule and the 10-cycle decision bound
-are given in the plan; they do not change the result.
+With the frame's ``nms_any_class`` at 0 (class-aware, the reset value) only
+a kept box of the candidate's own class counts. With it at 1 (class-agnostic)
+every kept box counts whatever its class, so that one object that two
+classes score leaves one box. Otherwise the candidate is kept and a
+detection record is sent. Once 256 boxes are kept, the remaining
+candidates are dropped and the summary follows. The ``ceil(kept/4)`` rate
+rule and the 10-cycle decision bound are given in the plan; they do not
+change the result, and they are the same in both modes.
+
+The rule holds against every box kept earlier in the frame, including the
+ones kept in the last few cycles whose decisions are still in the
+pipeline. Greedy suppression is not monotone in the mode: the agnostic
+mode can keep more boxes than the class-aware one on the same candidates.
+For example, with boxes A (class 0), B, C and D (class 1) in top-k order,
+where A overlaps B, B overlaps C and B overlaps D above the threshold and
+no other pair does, the class-aware mode keeps A and B and the agnostic
+mode keeps A, C and D. In both modes 0 to 256 boxes are kept, in top-k
+order, and the summary gives their number.
 
 Output records
 --------------
@@ -272,8 +286,9 @@ The ring is a 432-bit shift chain on ``ring_clk``. On a rising edge, with
 ==============  ==========================================================
 input high      action
 ==============  ==========================================================
-ring_capture    chain <= {status, hold}, and the sticky flag is cleared
-ring_update     hold <= chain[428:0] and a transfer starts, unless one is
+ring_capture    chain <= {hold[431], busy, refused, hold[428:0]}, and the
+                sticky flag is cleared
+ring_update     hold <= {chain[431], chain[428:0]} and a transfer starts, unless one is
                 in progress, in which case the update is refused and the
                 sticky flag ``refused`` is set
 ring_shift      chain <= {ring_in, chain[431:1]}
@@ -314,11 +329,20 @@ topk            420:410    11 bits     K                                       1
 iou_thr         428:421    Q0.8        IoU threshold t                         0x80
 refused         429        status      an update was refused (sticky)          0
 busy            430        status      a transfer is in progress               0
-zero            431        status      reads 0                                 0
+nms_any_class   431        1 bit       suppression across classes when 1       0
 ==============  =========  ==========  ======================================  ==============
 
-Status bits are loaded only by ``ring_capture``; ``ring_update`` ignores
-what was shifted into them. The reset anchor sizes in pixels are, for
+The status bits 429 and 430 are loaded only by ``ring_capture``;
+``ring_update`` ignores what was shifted into them. ``nms_any_class`` is a
+field like the others: ``ring_update`` loads it into the hold register,
+``ring_capture`` reads it back from there, the transfer copies it into the
+staging copy, and it becomes active at the frame start.
+
+Bit 431 is an interface change of release 1.2. Releases 1.0 and 1.1
+ignored bit 431 on ``ring_update`` and read it as 0 on ``ring_capture``.
+From 1.2 software must write 0 there to keep class-aware suppression, since
+a 1 shifted in by software written for the earlier releases now selects
+the agnostic mode. The reset anchor sizes in pixels are, for
 level *l* with base ``b = 32 x 2^l``: anchor 0 is b by b, anchor 1 is
 1.5b wide by 0.75b high, anchor 2 is 0.75b wide by 1.5b high.
 
@@ -339,6 +363,7 @@ after the rise. While the core is in reset, ``npu_ready`` and
 * drops the frame in flight and empties the egress FIFO without sending
   a summary,
 * returns the staging and active configurations to their reset values,
+  ``nms_any_class`` to 0 included,
 * clears ``ack``; a transfer that the ring has pending (``req`` high) is
   completed after the reset, so the staging copy then holds the ring's
   values,
@@ -355,8 +380,8 @@ Ring reset
 ``ring_rst_n`` is synchronous to ``ring_clk`` and is driven with the
 ring's own timing budget. On each edge at which it is low, the chain takes
 its reset value, ``req`` and ``refused`` clear, and commands are ignored.
-The hold register takes its reset value on those edges too, except on an
-edge at which ``req`` is still high: the core may be copying it then, so
+The hold register, ``nms_any_class`` included, takes its reset value on
+those edges too, except on an edge at which ``req`` is still high: the core may be copying it then, so
 it resets one edge later. A one-cycle ring reset during a transfer
 therefore leaves the hold register as it was. On the first edge at which it is high again
 the ring takes a command. A ring reset alone never changes the staging

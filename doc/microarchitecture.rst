@@ -174,11 +174,20 @@ issue. A 7-entry record queue takes every candidate as it issues and
 drops suppressed ones at its head, so the pipeline never stalls on
 ``rec_ready`` mid-decision. Kept
 boxes are written to u_kept as ``{sarea, class, box}`` in 128-bit slots,
-box *b* in row ``b >> 2``, slot ``b & 3``. Ports: ``post_start``,
+box *b* in row ``b >> 2``, slot ``b & 3``.
+
+Each IoU unit registers ``match_q`` at the end of its compare stage: the
+pair is valid, the widths and heights overlap, and the classes are equal
+or the frame's ``nms_any_class`` is 1. u_nms takes ``any_class`` from the
+active copy in u_ctrl and gives it to all eight units, main and hazard
+bank alike, so a candidate in flight is tested against the undecided
+boxes in the tail under the same rule. The field only widens the class
+term, which is off the width and height subtraction that sets the stage's
+delay. Ports: ``post_start``,
 candidate port, ``cand_end``, ``nms_stop``, kept store port ``ks_ce``,
 ``ks_we``, ``ks_addr[5:0]``, ``ks_wdata[511:0]``, ``ks_rdata[511:0]``,
 record port ``rec_valid``, ``rec_ready``, ``rec_data[127:0]``, and
-``nms_done`` with ``detections[8:0]``.
+``nms_done`` with ``detections[8:0]``, and ``any_class``.
 
 Egress
 ~~~~~~
@@ -199,4 +208,20 @@ copy on ``clk_core``. The core copies hold to staging when it sees the
 synchronized ``req`` high with ``ack`` low and raises ``ack``; it lowers
 ``ack`` when the synchronized ``req`` is low. The ring lowers ``req`` when
 its synchronized ``ack`` is high. Outputs to u_ctrl: ``stage_cfg``,
-``req_sync``, ``ack``; to u_clkrst: ``ring_en``.
+``stage_any_class``, ``req_sync``, ``ack``; to u_clkrst: ``ring_en``.
+
+``nms_any_class`` (chain bit 431) has three flip-flops of its own beside
+the 429-bit configuration, each loaded under the enable and reset of the
+copy that it belongs to and on the same gated clock:
+
+================  ========  =========  ==============================================
+register          unit      clock      loads
+================  ========  =========  ==============================================
+hold_any_class    u_ring    clk_ring   ``chain[431]`` on an update that is taken
+stage_any_class   u_ring    clk_core   ``hold_any_class`` when the core copies hold
+active_any_class  u_ctrl    clk_core   ``stage_any_class`` at ``frame_start``
+================  ========  =========  ==============================================
+
+A capture loads ``hold_any_class`` into ``chain[431]``. The crossing from
+``hold_any_class`` to ``stage_any_class`` is qualified like the rest of
+the hold register and has the same one-period bound.
