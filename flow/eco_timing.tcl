@@ -1,14 +1,3 @@
-# TIMING ECO ON THE ROUTED BLOCK
-# Runs on the routed database after the hold ECO and leaves the RTL, the
-# constraints, the clock tree and the outline as they are. The block's timing
-# view states the enable checks of the clock gate at the clock root as a
-# minimum period of core_clk, timed as if they were launched at about the
-# latest clock arrival of any register in the block, not at the earlier
-# arrival of the free-running registers that drive the enable
-# (runs/eco1_timing.rst). The
-# stage speeds up those paths: the logic cells on every path into the root
-# gate's enable, and the registers that launch them, move to their SLVT
-# twins. Hold is then repaired as the sign-off times it.
 set_thread_count $::env(NUM_CORES)
 set platform $::env(PLATFORM_DIR)
 define_corners slow fast
@@ -126,9 +115,14 @@ proc to_slvt {inst} {
 }
 
 # ROOT CLOCK GATE ENABLE
-# Every path into the enable of the root gate, from each of its startpoints:
-# its logic cells and its launching register move to SLVT. The gate itself
-# and the clock buffers stay, so the clock tree keeps its delays.
+# The block's timing view states the enable checks of the clock gate at the
+# clock root as a minimum period of core_clk. It times them as if launched at
+# about the latest clock arrival of any register in the block, not at the
+# earlier arrival of the free-running registers that drive the enable
+# (runs/eco1_timing.rst). Every path into the enable, from each of its
+# startpoints, therefore gets its logic cells and its launching register
+# moved to SLVT. The gate itself and the clock buffers stay, so the clock
+# tree keeps its delays.
 set root_gate [$block findInst $::env(ROOT_GATE)]
 if {$root_gate eq "NULL"} {
   utl::error FLW 989 "eco_timing: no root clock gate $::env(ROOT_GATE)"
