@@ -22,12 +22,12 @@ simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
 EQUIVALENCE := eqcheck
 # $(call prove,JOB): run from the job's own folder
 prove = $(EQUIVALENCE) --config $(1)
-# $(call equivalence_job,DIR): the job for the routed netlist in DIR/inputs,
-# scan held off, both clocks listed, the synthesis stages as hints
+# $(call equivalence_job,DIR[,STAGES]): the job for the routed netlist in
+# DIR/inputs, scan held off, both clocks listed, the synthesis stages as hints
 EQUIVALENCE_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) $(MEMORY_LIBS)
 define equivalence_job
-cp -r $(SYNTH)/stages $(1)/inputs/stages
+cp -r $(or $(2),$(SYNTH)/stages) $(1)/inputs/stages
 { echo "input_paths:"; \
   echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
   echo "  - ['inputs/routed.v', 'inputs/reference.v.boxes']"; \
