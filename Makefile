@@ -159,6 +159,86 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	rm -f $(ECO_RESULTS)/6_*
 	$(ORFS_ECO) finish
 
+# RELEASE 1.2 SOURCES
+# Release 1.2 adds class-agnostic suppression by a functional ECO on the routed
+# layout of release 1.1 (runs/eco2_any_class.rst). Its RTL, constraints, model
+# and bench are the patches in eco/, applied to a copy of the checkout, so that
+# the files of releases 1.0 and 1.1 stay as they are. A patch that does not
+# apply exactly stops the build. The patched model writes the copy's cases
+# afresh, and those of the earlier releases must come out unchanged.
+ECO2 := $(BUILD)/eco2
+ECO2_SOURCE := $(ECO2)/src
+ECO2_PATCHES := eco/rtl.patch eco/constraints.patch eco/model.patch eco/bench.patch
+ECO2_COPIED := rtl constraints model tb tests design.json
+ECO2_RTL = $(ECO2_SOURCE)/rtl/detpost_pkg.sv $(filter-out %/detpost_pkg.sv,$(sort $(wildcard $(ECO2_SOURCE)/rtl/*.sv)))
+ECO2_FUNC_SDC := $(ECO2_SOURCE)/$(FUNC_SDC)
+ECO2_SOURCE_FILES := $(ECO2_PATCHES) scripts/copy_design.py design.json \
+  $(sort $(wildcard rtl/*.sv constraints/*.sdc model/*.py tb/*.sv tb/*/*.sv tests/cases/*))
+$(eval $(call stamp,eco2_source,$(ECO2_SOURCE_FILES),))
+
+.PHONY: eco2-source eco2-synth
+eco2-source: $(ECO2)/source.done
+$(ECO2)/source.done: $(STAMPS)/eco2_source
+	rm -rf $(ECO2_SOURCE) $@ && mkdir -p $(ECO2_SOURCE)
+	cp -r $(ECO2_COPIED) $(ECO2_SOURCE)/
+	for patch in $(ECO2_PATCHES); do \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(ECO2_SOURCE) -i $(abspath .)/$$patch \
+	    || { echo "eco2: $$patch does not apply"; exit 1; }; \
+	done
+	rm -f $(ECO2_SOURCE)/tests/cases/*
+	python3 $(ECO2_SOURCE)/model/make_cases.py --dir $(ECO2_SOURCE)/tests/cases
+	for file in tests/cases/*.hex; do \
+	  cmp $$file $(ECO2_SOURCE)/$$file || { echo "eco2: the patched model changes $$file"; exit 1; }; \
+	done
+	python3 scripts/copy_design.py $(ECO2_SOURCE)
+	touch $@
+
+$(ECO2_SOURCE)/constraints/%.sdc: $(ECO2)/source.done
+	@test -f $@
+
+# The reference netlist of release 1.2: the patched RTL synthesized flat by
+# the script and constraints of release 1.0, with the new crossing's bound.
+ECO2_SYNTH := $(ECO2)/synth
+$(eval $(call stamp,eco2_synth,eco/rtl.patch eco/constraints.patch $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTHESIS)))
+eco2-synth: $(ECO2_SYNTH)/detpost.v
+$(ECO2_SYNTH)/detpost.v: $(STAMPS)/eco2_synth | $(ECO2)/source.done
+	rm -rf $(ECO2_SYNTH) && mkdir -p $(ECO2_SYNTH)
+	$(call synthesize,$(ECO2_SYNTH),$(ECO2_FUNC_SDC),$(ECO2_RTL)) 2>&1 | tee $(ECO2_SYNTH)/synth.log
+
+# FUNCTIONAL ECO
+# The new cells of release 1.2 are added to the routed database of release
+# 1.1 by a script that finds its objects by query, and the layout is finished
+# as a flow variant of its own. The stage writes its own scan chain report and
+# listing, which the checks of its layout read.
+ECO2_VARIANT := eco2
+ECO2_RESULTS := $(LAYOUT)/results/asap7/detpost/$(ECO2_VARIANT)
+ECO2_REPORTS := $(LAYOUT)/reports/asap7/detpost/$(ECO2_VARIANT)
+ECO2_LOGS := $(LAYOUT)/logs/asap7/detpost/$(ECO2_VARIANT)
+ECO2_FUNCTION_FILES := flow/eco_function.tcl flow/set_rc.tcl
+ORFS_ECO2 := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(SETUP))/flow/config.mk \
+  WORK_HOME=$(abspath $(LAYOUT)) FLOW_VARIANT=$(ECO2_VARIANT) OPENROAD_EXE=$(ROUTER) NUM_CORES=8 \
+  -o $(abspath $(ECO2_RESULTS))/5_route.odb -o $(abspath $(ECO2_RESULTS))/5_route.sdc
+
+.PHONY: eco2 eco2-final
+eco2: $(ECO2_RESULTS)/5_route.odb
+eco2-final: $(ECO2_RESULTS)/6_final.gds
+
+$(ECO2_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_route.odb $(ECO2_SYNTH)/detpost.v $(addprefix $(SETUP)/,$(ECO2_FUNCTION_FILES))
+	rm -rf $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_LOGS)
+	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO2_LOGS)
+	@# The flow's final stage reads the constraints of the routed stage.
+	printf 'set ::flow_scan_free 1\nset ::clock_tree_built 1\nsource %s\n' $(abspath $(ECO2_FUNC_SDC)) > $(ECO2_RESULTS)/5_route.sdc
+	DATABASE=$(abspath $<) OUTPUT=$(abspath $@) SDC=$(abspath $(ECO2_FUNC_SDC)) REFERENCE_REGISTERS=$(abspath $(ECO2_SYNTH))/registers.tsv \
+	  SPEF=$(abspath $(ECO2_RESULTS))/5_route.spef REPORTS=$(abspath $(ECO2_REPORTS)) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  CHAIN_REPORT=$(abspath $(ECO2_REPORTS))/scan_chains.txt CHAIN_LISTING=$(abspath $(ECO2_RESULTS))/scan_chains.tsv \
+	  CHANGES=$(abspath $(ECO2_REPORTS))/eco_changes.txt \
+	  NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' SET_RC=$(abspath $(SETUP))/flow/set_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call router_script,$(SETUP)/flow/eco_function.tcl) 2>&1 | tee $(ECO2_LOGS)/5_6_eco_function.log
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/5_route.odb
+	rm -f $(ECO2_RESULTS)/6_*
+	$(ORFS_ECO2) finish
+
 # The sign-off command and the picture tools read DEF, not the router's database.
 $(LAYOUT)/detpost_%.def: $(LAYOUT)/detpost_%.odb
 	DATABASE=$(abspath $<) DEF=$(abspath $@) $(call router_script,flow/write_def.tcl)
@@ -172,17 +252,21 @@ $(LAYOUT)/detpost_routed.odb: $(RESULTS)/5_route.odb
 $(LAYOUT)/detpost_eco1_routed.odb: $(ECO_RESULTS)/5_route.odb
 	cp $< $@
 
+$(LAYOUT)/detpost_eco2_routed.odb: $(ECO2_RESULTS)/5_route.odb
+	cp $< $@
+
 # CHECKS
-.PHONY: check-floorplan check-route check-route-eco early equivalence timing-placed
+.PHONY: check-floorplan check-route check-route-eco check-route-eco2 early equivalence equivalence-eco2 timing-placed
 timing-placed: $(RESULTS)/3_place.odb
 	DATABASE=$(abspath $<) SDC=$(FUNC_SDC) SET_RC=flow/set_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 	  REPORT=$(abspath $(LAYOUT))/placed_timing.rpt $(call router_script,flow/report_timing.tcl)
 
 # The placed layout by default; the ECO's routed layout keeps its places.
 FLOORPLAN_DEF ?= $(LAYOUT)/detpost_placed.def
+FLOORPLAN_CHAINS ?= $(REPORTS)/scan_chains.txt
 check-floorplan: $(FLOORPLAN_DEF)
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 flow/check_targets.py --def $< --config flow/config.mk \
-	  --chains $(REPORTS)/scan_chains.txt
+	  --chains $(FLOORPLAN_CHAINS)
 
 check-route: $(RESULTS)/5_route.odb
 	DATABASE=$(abspath $<) PENDING=signoff/pending REPORTS=$(abspath $(REPORTS)) SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -191,6 +275,20 @@ check-route: $(RESULTS)/5_route.odb
 check-route-eco: $(ECO_RESULTS)/5_route.odb
 	DATABASE=$(abspath $<) PENDING=signoff/pending REPORTS=$(abspath $(ECO_REPORTS)) SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SPEF=$(abspath $(LAYOUT))/eco1_check_route.spef $(call router_script,flow/check_route.tcl) | tee $(LAYOUT)/eco1_check_route.log
+
+check-route-eco2: $(ECO2_RESULTS)/5_route.odb
+	DATABASE=$(abspath $<) PENDING=signoff/pending REPORTS=$(abspath $(ECO2_REPORTS)) SDC=$(ECO2_FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SPEF=$(abspath $(LAYOUT))/eco2_check_route.spef $(call router_script,flow/check_route.tcl) | tee $(LAYOUT)/eco2_check_route.log
+
+# Global routing of each finished layout with the flow's settings, to compare
+# the overflow of release 1.2 with that of release 1.1 on the same placement.
+.PHONY: global-route-eco2
+global-route-eco2: $(LAYOUT)/eco1_global_route.log $(LAYOUT)/eco2_global_route.log
+	grep -H 'GRT-9010\|GRT-0014' $^
+
+$(LAYOUT)/%_global_route.log: $(LAYOUT)/detpost_%_routed.odb flow/global_route_check.tcl
+	DATABASE=$(abspath $<) REPORT=$(abspath $(LAYOUT))/$*_global_route.rpt NUM_CORES=4 \
+	  $(call router_script,flow/global_route_check.tcl) > $@ 2>&1
 
 early: $(LAYOUT)/detpost_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
@@ -204,12 +302,23 @@ equivalence: $(RESULTS)/5_route.odb
 	$(call equivalence_job,$(EQUIVALENCE_DIR))
 	cd "$$(realpath $(EQUIVALENCE_DIR))" && $(call prove,job.yaml)
 
+# The routed netlist of release 1.2 against its patched RTL.
+EQUIVALENCE_ECO2_DIR := $(BUILD)/equivalence_eco2
+equivalence-eco2: $(ECO2_RESULTS)/5_route.odb $(ECO2_SYNTH)/detpost.v
+	rm -rf $(EQUIVALENCE_ECO2_DIR) && mkdir -p $(EQUIVALENCE_ECO2_DIR)/inputs
+	DATABASE=$(abspath $<) NETLIST=$(abspath $(EQUIVALENCE_ECO2_DIR))/inputs/routed.v REMOVE_PORTS=scan_out \
+	  $(call router_script,flow/write_netlist.tcl)
+	$(call reference,$(EQUIVALENCE_ECO2_DIR)/inputs/reference.v,$(ECO2_RTL))
+	$(call equivalence_job,$(EQUIVALENCE_ECO2_DIR),$(ECO2_SYNTH)/stages)
+	cd "$$(realpath $(EQUIVALENCE_ECO2_DIR))" && $(call prove,job.yaml)
+
 # PICTURES
 # The layout is drawn from the final DEF with the cells and without the wires;
 # the congestion map shows the edges that global routing left over capacity.
 # The routed picture adds the signal wires and names each macro by its store.
 .PHONY: images
-images: doc/images/detpost_placed.png doc/images/detpost_layout.png doc/images/detpost_congestion.png
+images: doc/images/detpost_placed.png doc/images/detpost_layout.png doc/images/detpost_congestion.png \
+  doc/images/detpost_eco2.png
 
 doc/images/detpost_placed.png: $(RESULTS)/6_final.gds flow/images.tcl
 	mkdir -p $(@D)
@@ -224,6 +333,16 @@ doc/images/detpost_layout.png: $(RESULTS)/6_final.gds flow/routed_image.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 flow/routed_image.tcl
 	convert $(LAYOUT)/detpost_routed_full.png -resize 1400x $@
 
+# The functional ECO of release 1.2: its new cells and the nets that it
+# routed again, over the layout of release 1.1.
+doc/images/detpost_eco2.png: $(ECO2_RESULTS)/6_final.gds flow/eco_image.tcl
+	mkdir -p $(@D)
+	rm -f $(LAYOUT)/detpost_eco2_full.png
+	DEF=$(abspath $(ECO2_RESULTS))/6_final.def CHANGES=$(abspath $(ECO2_REPORTS))/eco_changes.txt \
+	  PICTURE=$(abspath $(LAYOUT))/detpost_eco2_full.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 flow/eco_image.tcl
+	convert $(LAYOUT)/detpost_eco2_full.png -resize 1000x $@
+
 doc/images/detpost_congestion.png: $(LAYOUT)/detpost_placed.def $(RESULTS)/5_route.odb flow/congestion_map.py
 	mkdir -p $(@D)
 	python3 flow/congestion_map.py $< $(REPORTS)/congestion.rpt $(LAYOUT)/congestion.mvg
@@ -234,23 +353,25 @@ doc/images/detpost_congestion.png: $(LAYOUT)/detpost_placed.def $(RESULTS)/5_rou
 # functional constraints without the port driver, which some model writers
 # count into every arc. The same session extracts that corner's SPEF. The
 # mode constraints are written as the routed block resolves them. The views
-# of the ECO's layout are the hand-off; those of release 1.0 are built beside
-# them for its own checks.
+# of release 1.2 are the hand-off; those of releases 1.0 and 1.1 are built
+# beside them for their own checks.
 VIEWS := $(BUILD)/views
 BASE_VIEWS := $(BUILD)/views_1.0
+ECO_VIEWS := $(BUILD)/views_1.1
 VIEW_CORNERS := ss ff
 VIEW_MODES := func shift
 MEMORY_LEFS := $(patsubst $(PLATFORM_DIR)/lib/NLDM/%.lib,$(PLATFORM_DIR)/lef/%.lef,$(MEMORY_LIBS))
 view_files = $(foreach corner,$(VIEW_CORNERS),$(1)/detpost_$(corner).lib $(1)/detpost_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(1)/detpost_$(mode).sdc) $(1)/detpost.lef $(1)/detpost.v $(1)/detpost.gds
 
-.PHONY: views views-1.0
+.PHONY: views views-1.0 views-1.1
 views: $(call view_files,$(VIEWS))
 views-1.0: $(call view_files,$(BASE_VIEWS))
+views-1.1: $(call view_files,$(ECO_VIEWS))
 
-# $(call view_rules,FOLDER,ROUTED DATABASE,FINAL GDS)
+# $(call view_rules,FOLDER,ROUTED DATABASE,FINAL GDS,CONSTRAINTS FOLDER)
 define view_rules
-$(1)/run/model.sdc: $(FUNC_SDC)
+$(1)/run/model.sdc: $(4)/detpost_func.sdc
 	mkdir -p $$(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $$< > $$@
 
@@ -258,7 +379,7 @@ $(1)/detpost_%.lib $(1)/detpost_%.spef: $(2) $(1)/run/model.sdc flow/views.tcl f
 	NUM_CORES=4 PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(abspath $(2)) VIEWS=$(abspath $(1)) CORNER=$$* \
 	  SDC=$(abspath $(1))/run/model.sdc $(call router_script,flow/views.tcl) 2>&1 | tee $(1)/run/views_$$*.log
 
-$(1)/detpost_%.sdc: constraints/detpost_%.sdc $(foreach corner,$(VIEW_CORNERS),$(1)/detpost_$(corner).spef) \
+$(1)/detpost_%.sdc: $(4)/detpost_%.sdc $(foreach corner,$(VIEW_CORNERS),$(1)/detpost_$(corner).spef) \
   flow/views_sdc.tcl flow/views_libs.tcl
 	NUM_CORES=4 PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(abspath $(2)) VIEWS=$(abspath $(1)) SDC=$$(abspath $$<) \
 	  OUTPUT=$$(abspath $$@) $(call router_script,flow/views_sdc.tcl) 2>&1 | tee $(1)/run/sdc_$$*.log
@@ -274,8 +395,9 @@ $(1)/detpost.gds: $(3) flow/views_gds.py
 	klayout -zz -r flow/views_gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd gds=$$< -rd out=$$@ \
 	  -rd lefs="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(MEMORY_LEFS)" 2>&1 | tee $(1)/run/gds.log
 endef
-$(eval $(call view_rules,$(VIEWS),$(ECO_RESULTS)/5_route.odb,$(ECO_RESULTS)/6_final.gds))
-$(eval $(call view_rules,$(BASE_VIEWS),$(RESULTS)/5_route.odb,$(RESULTS)/6_final.gds))
+$(eval $(call view_rules,$(VIEWS),$(ECO2_RESULTS)/5_route.odb,$(ECO2_RESULTS)/6_final.gds,$(ECO2_SOURCE)/constraints))
+$(eval $(call view_rules,$(ECO_VIEWS),$(ECO_RESULTS)/5_route.odb,$(ECO_RESULTS)/6_final.gds,constraints))
+$(eval $(call view_rules,$(BASE_VIEWS),$(RESULTS)/5_route.odb,$(RESULTS)/6_final.gds,constraints))
 
 # SIGN-OFF
 .PHONY: ci signoff clean
@@ -287,31 +409,48 @@ ci:
 	  $(LAYOUT)/detpost_routed.def slvt-share || status=1; \
 	$(MAKE) --keep-going check-route-eco $(LAYOUT)/detpost_eco1_routed.def || status=1; \
 	$(MAKE) --keep-going slvt-share CHECKS=$(ECO_CHECKS) SLVT_DESIGN=$(LAYOUT)/detpost_eco1_routed.def || status=1; \
+	$(MAKE) --keep-going check-route-eco2 equivalence-eco2 $(ECO2_ROUTED_DEF) || status=1; \
+	$(MAKE) --keep-going slvt-share check-floorplan CHECKS=$(ECO2_CHECKS) SLVT_DESIGN=$(ECO2_ROUTED_DEF) \
+	  FLOORPLAN_DEF=$(ECO2_ROUTED_DEF) FLOORPLAN_CHAINS=$(ECO2_REPORTS)/scan_chains.txt || status=1; \
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only design,bench,mutants --out $(BUILD)/signoff/ci_eco2 || status=1; \
 	exit $$status
 
 # The own checks of each layout run first, since the sign-off replays their
 # faults on what they build. All always run, and the target fails at the end.
 # The sign-off runs without make's flags, which its fault replays would
-# otherwise inherit. Release 1.0 and its ECO are signed off one after the
+# otherwise inherit. Releases 1.0, 1.1 and 1.2 are signed off one after the
 # other, each with its own configuration.
 ECO_SIGNOFF_CONFIG := signoff/detpost_eco1.toml
 ECO_CHECKS := $(BUILD)/checks/$(ECO_VARIANT)
 ECO_ROUTED_DEF := $(LAYOUT)/detpost_eco1_routed.def
 ECO_SPEF := $(LAYOUT)/eco1_check_route.spef
+ECO2_SIGNOFF_CONFIG := signoff/detpost_eco2.toml
+ECO2_CHECKS := $(BUILD)/checks/$(ECO2_VARIANT)
+ECO2_ROUTED_DEF := $(LAYOUT)/detpost_eco2_routed.def
+ECO2_SPEF := $(LAYOUT)/eco2_check_route.spef
 SIGNOFF_ARGS ?=
 signoff: final views-1.0 $(LAYOUT)/detpost_routed.def $(LAYOUT)/detpost_placed.def check-route \
-  eco-final views $(ECO_ROUTED_DEF) check-route-eco
+  eco-final views-1.1 $(ECO_ROUTED_DEF) check-route-eco eco2-final views $(ECO2_ROUTED_DEF) check-route-eco2
 	status=0; \
 	$(MAKE) checks check-floorplan CLOCK_SLOW_SPEF=$(LAYOUT)/check_route.spef CLOCK_FAST_SPEF=$(LAYOUT)/check_route.spef \
 	  POWER_SPEF=$(LAYOUT)/check_route.spef MODEL_VIEWS=$(BASE_VIEWS) || status=1; \
 	$(MAKE) slvt-share scan-shift reset-check-netlist idle-power clock-report check-model check-floorplan \
 	  CHECKS=$(ECO_CHECKS) SLVT_DESIGN=$(ECO_ROUTED_DEF) CLOCK_DESIGN=$(ECO_ROUTED_DEF) FLOORPLAN_DEF=$(ECO_ROUTED_DEF) \
 	  SCAN_DATABASE=$(ECO_RESULTS)/5_route.odb RESET_NETLIST=$(ECO_CHECKS)/scan/detpost_stitched.v \
-	  CLOCK_SLOW_SPEF=$(ECO_SPEF) CLOCK_FAST_SPEF=$(ECO_SPEF) POWER_SPEF=$(ECO_SPEF) MODEL_VIEWS=$(VIEWS) \
+	  CLOCK_SLOW_SPEF=$(ECO_SPEF) CLOCK_FAST_SPEF=$(ECO_SPEF) POWER_SPEF=$(ECO_SPEF) MODEL_VIEWS=$(ECO_VIEWS) \
 	  MODEL_PERIOD_BOUND=1 || status=1; \
+	$(MAKE) reset-check slvt-share scan-shift reset-check-netlist idle-power clock-report check-model check-floorplan \
+	  equivalence-eco2 CHECKS=$(ECO2_CHECKS) RESET_RTL=$(ECO2_SOURCE)/rtl SLVT_DESIGN=$(ECO2_ROUTED_DEF) \
+	  CLOCK_DESIGN=$(ECO2_ROUTED_DEF) FLOORPLAN_DEF=$(ECO2_ROUTED_DEF) FLOORPLAN_CHAINS=$(ECO2_REPORTS)/scan_chains.txt \
+	  SCAN_DATABASE=$(ECO2_RESULTS)/5_route.odb SCAN_REPORT=$(ECO2_REPORTS)/scan_chains.txt \
+	  SCAN_LISTING=$(ECO2_RESULTS)/scan_chains.tsv RESET_NETLIST=$(ECO2_CHECKS)/scan/detpost_stitched.v \
+	  CLOCK_SLOW_SPEF=$(ECO2_SPEF) CLOCK_FAST_SPEF=$(ECO2_SPEF) POWER_SPEF=$(ECO2_SPEF) POWER_CONSTRAINTS=$(ECO2_FUNC_SDC) \
+	  MODEL_VIEWS=$(VIEWS) MODEL_PERIOD_BOUND=1 || status=1; \
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps $(BUILD)/views $(BUILD)/views_1.0 $(BUILD)/equivalence
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps $(BUILD)/views $(BUILD)/views_1.0 $(BUILD)/views_1.1 \
+	  $(BUILD)/equivalence $(BUILD)/equivalence_eco2 $(BUILD)/eco2

@@ -20,8 +20,10 @@ checks: reset-check slvt-share scan-shift idle-power clock-report check-model
 # RESET
 RESET_NETLIST ?= $(SYNTH_NETLIST)
 
+RESET_RTL ?= rtl
+
 reset-check:
-	scripts/reset_check.sh $(CHECKS)/reset/rtl
+	RTL_DIR=$(abspath $(RESET_RTL)) scripts/reset_check.sh $(CHECKS)/reset/rtl
 
 reset-check-netlist:
 	scripts/reset_check.sh $(CHECKS)/reset/netlist $(RESET_NETLIST)
@@ -42,8 +44,10 @@ ifeq ($(POWER_NETLIST),$(ROUTED_NETLIST))
 POWER_SPEF ?= $(BUILD)/flow/check_route.spef
 endif
 
+POWER_CONSTRAINTS ?= $(FUNC_SDC)
+
 idle-power:
-	POWER_SDC=$(FUNC_SDC) POWER_SPEF=$(POWER_SPEF) scripts/idle_power.sh $(POWER_NETLIST) $(CHECKS)/power
+	POWER_SDC=$(POWER_CONSTRAINTS) POWER_SPEF=$(POWER_SPEF) scripts/idle_power.sh $(POWER_NETLIST) $(CHECKS)/power
 
 # CLOCK TREE
 CLOCK_DESIGN ?= $(BUILD)/flow/detpost_routed.def

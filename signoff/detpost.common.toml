@@ -1,17 +1,7 @@
-# The parts of the configuration that release 1.0 (detpost.toml) and its
-# timing ECO (detpost_eco1.toml) share: modes, memories, benches, scan,
-# crossings and power.
-design = "design.json"
+# The parts of the configuration that every release shares: memories, scan,
+# crossings and power. The sources, modes and benches of releases 1.0 and 1.1
+# are in detpost.sources.toml, and those of release 1.2 in its own file.
 patience = 3
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/detpost_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/detpost_shift.sdc"]
 
 # MACROS
 [[macro]]
@@ -25,20 +15,6 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
-
-# EXTRA BENCH
-[[extra_bench]]
-top = "detpost_gating_tb"
-files = [
-  "tb/models/fakeram7_256x256.sv",
-  "tb/models/fakeram_256x128.sv",
-  "tb/models/fakeram7_64x256.sv",
-  "tb/models/ICGx1_ASAP7_75t_L.sv",
-  "tb/detpost_ref_pkg.sv",
-  "tb/detpost_stim_pkg.sv",
-  "tb/detpost_gating_tb.sv",
-]
-plusargs = ["+test=workload", "+test=frames +seed=1", "+test=frames +seed=2", "+test=resets"]
 
 # SCAN
 [[inserted]]

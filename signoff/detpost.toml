@@ -1,4 +1,4 @@
-include = ["signoff/detpost.limits.toml", "signoff/detpost.common.toml"]
+include = ["signoff/detpost.limits.toml", "signoff/detpost.common.toml", "signoff/detpost.sources.toml"]
 
 [files]
 synth = "build/synth/detpost.v"

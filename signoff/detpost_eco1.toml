@@ -1,6 +1,6 @@
 # Release 1.1: the timing ECO on the routed layout of release 1.0. The limits
 # are the locked ones of detpost, unchanged.
-include = ["signoff/detpost.limits.toml", "signoff/detpost.common.toml"]
+include = ["signoff/detpost.limits.toml", "signoff/detpost.common.toml", "signoff/detpost.sources.toml"]
 name = "detpost_eco1"
 
 [files]
@@ -77,3 +77,13 @@ name = "reset_det_valid_dropped"
 build = "python3 tests/faults/reset_drop.py"
 command = "make reset-check"
 says = "reset_check: det_valid unknown on"
+
+# The views of release 1.0 in the place of the ECO's: each agrees with flat
+# timing of its own layout, but its minimum period of core_clk is over the
+# clock's period.
+[[fault]]
+name = "model_period_over"
+build = "python3 tests/faults/views_replaced.py build/views_1.0 build/views_1.1"
+command = "make check-model MODEL_VIEWS=build/views_1.1 MODEL_PERIOD_BOUND=1"
+says = "over the 673 ps period"
+needs = ["build/views_1.0/detpost_ss.lib", "build/views_1.0/detpost_ff.lib", "build/views_1.0/detpost_ss.spef", "build/views_1.0/detpost_ff.spef", "build/views_1.0/detpost.v", "build/views_1.1/detpost_ss.lib", "build/views_1.1/detpost_ff.lib", "build/views_1.1/detpost_ss.spef", "build/views_1.1/detpost_ff.spef", "build/views_1.1/detpost.v"]
