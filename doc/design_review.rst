@@ -85,3 +85,46 @@ C7        Setup closed with +12.4 ps, with no record of   M     The ten worst en
           named at placement as needing RTL were not            RTL change was made.
           followed up.
 ========  ==============================================  ====  ==============================================  =================================================
+
+Release 1.2
+-----------
+
+Release 1.2 adds ``nms_any_class`` by a functional ECO on the routed
+layout of release 1.1. Its plan was read against the requirements, the
+released RTL, bench and scripts, and four cases failed (E1 to E4). Three
+more findings (F1 to F3) came from a reading of release 1.1 and its
+records. The plan and the records were fixed as below.
+
+========  ==============================================  ====  ==============================================  =================================================
+id        failing case                                    sev   fix                                             covered by
+========  ==============================================  ====  ==============================================  =================================================
+E1        The released bench builds each ring word with   H     Interface change, stated in the interface       patched main bench on the ECO's RTL and both
+          three random bits on top, since                       note: from 1.2 bit 431 must be written 0 for    netlists: ``config``, ``any_class_ring``
+          ``ring_update`` ignored bits 429 to 431. With         class-aware suppression. The patched benches    (read-back after an update, a capture during a
+          bit 431 a field, half of all loads set it: the        drive bit 431 from the test's configuration,    transfer and after each reset)
+          read-back sees ``100`` against ``000`` and the        keep random values on 429 and 430, expect the
+          next frame suppresses across classes while the        field on read-back, and their reference
+          reference keeps the box.                              follows the field.
+E2        "Fewer boxes kept, never more" is false. Boxes  M     The claim is dropped; the interface note gives  ``any_class`` and ``cases`` (class_aware_e2,
+          A (class 0), B, C and D (class 1) in order,           the range and the order rules, and this case.   any_class_e2), both modes; ``model/test_model.py``
+          with A-B, B-C and B-D over the threshold: the
+          class-aware mode keeps A and B, the agnostic
+          mode A, C and D.
+E3        Chains 0 to 14 hold 1,233 or 1,234 flip-flops   M     Each new core flip-flop ends a different core   ``make scan-shift`` and ``make check-floorplan``
+          and the scan targets allow a spread of 2; two         chain of 1,233; the hold copy ends chain 15.    on the ECO's layout and chain report
+          new flip-flops on one chain give 1,236. The           The ECO traces and writes its own chain report
+          ECO's checks would still read the 1.0 chain           and listing, which its checks read.
+          report: 19,370 listed against 19,373 scan
+          cells.
+E4        The reference netlist "by unit, the way 1.0     M     The patched RTL is synthesized flat by the      the sign-off's equivalence against that netlist;
+          was" names neither the registers nor the              same script and constraints; the ECO takes the  ``make equivalence-eco2`` on the routed netlist
+          unchanged units as the flat 1.0 layout does.          new flip-flops' names from that run's register  against the patched RTL
+                                                                list.
+F1        The model check's bound on the minimum period   M     A fault puts the views of 1.0 in the place of   ``[[fault]]`` model_period_over in
+          was replayed by no fault entry.                       those of 1.1 and 1.2.                           detpost_eco1.toml and detpost_eco2.toml
+F2        The records gave the sign-off's points left on  L     The README and the integration notes give       README; doc/integration.rst
+          random cycles, not what the project's own             both, each with its run.
+          equivalence step proved on the same layout.
+F3        The timing ECO script opened with a summary     L     The reason moved to the section it explains.    ``flow/eco_timing.tcl``
+          paragraph.
+========  ==============================================  ====  ==============================================  =================================================
