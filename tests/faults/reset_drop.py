@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 import re
 
-from planted import built_file, fail, replace
+from planted import argument, built_file, fail, replace
 
-path = built_file("rtl/detpost_egress.sv")
+path = built_file(argument("rtl/detpost_egress.sv"))
 text = path.read_text()
 
 # det_valid loses its reset and loads only when the output is free.
