@@ -41,3 +41,24 @@ detpost_eco1,synth_cells,83078
 detpost_eco1,timed_endpoints,81914
 detpost_eco1,topk_cycles_times_width,35472
 detpost_eco1,wire_length_um,852859
+detpost_eco2,bench_busy_end_ns,58364
+detpost_eco2,bench_idle_end_ns,79369
+detpost_eco2,bench_ingress_stall_cycles,0
+detpost_eco2,bench_nms_excess_cycles,-59
+detpost_eco2,bench_sort_width,16
+detpost_eco2,bench_survivors,4096
+detpost_eco2,bench_topk_cycles,2217
+detpost_eco2,cell_area_um2,15755.3
+detpost_eco2,core_area_um2,69013.6
+detpost_eco2,die_area_um2,71439.7
+detpost_eco2,excepted_endpoints,1796
+detpost_eco2,exceptions,22
+detpost_eco2,hold_slack_ns,0.008624
+detpost_eco2,max_delays_ns,0.673
+detpost_eco2,period_ns,0.673
+detpost_eco2,power_mw,96.5264
+detpost_eco2,setup_slack_ns,0.015115
+detpost_eco2,synth_cells,82867
+detpost_eco2,timed_endpoints,81926
+detpost_eco2,topk_cycles_times_width,35472
+detpost_eco2,wire_length_um,854047
