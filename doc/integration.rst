@@ -10,18 +10,59 @@ the top level what it needs to place, supply, clock and time the copies.
 Port behaviour, formats and the register map are in ``doc/interface.rst``
 (*detpost interface*), which we cite by section rather than repeat.
 
-This is release 1.1. Its layout is that of release 1.0 after a timing ECO
-that moved 17 cells to their SLVT twins (*Changes since release 1.0*,
-below). Figures that the ECO changes come from the make signoff of 08:22
-to 10:03 from a clean checkout of ``8690a1b``, which built and signed off
-both layouts. The others come from the make signoff of 01:03
-from a clean checkout of ``f3817c2`` (sign-off run of 00:33), on the layout
-of release 1.0, and hold for 1.1 because the ECO left the outline, pins,
-placement, clock tree and wires as they were. That run built the layout
-with the run buffers in two groups around the merge channel and
-``core_clk`` in the middle of that channel (``doc/plan.rst``,
-*Floorplan*), and passed every check that applies
+This is release 1.2. Its layout is that of release 1.1 with the cells of
+one new ring field added by a functional ECO (*Changes since release 1.1*,
+below), and release 1.1 is that of release 1.0 after a timing ECO that
+moved 17 cells to their SLVT twins (*Changes since release 1.0*). Figures
+that the ECOs change come from the make signoff of 15:11 to 17:46 from a
+clean checkout of ``89b8dfb``, which built all three layouts and signed
+off 1.0 and 1.1, and from the release run of 1.2 on that build
+(``runs/release_1.2.rst``). The others come from the make signoff of 01:03 from a clean
+checkout of ``f3817c2`` (sign-off run of 00:33), on the layout of release
+1.0, and hold for 1.1 and 1.2 because neither ECO changed the outline,
+pins or placement of a cell of 1.0, nor a buffer or wire of its clock tree.
+That run built the layout with the run buffers in two groups around the
+merge channel and ``core_clk`` in the middle of that channel
+(``doc/plan.rst``, *Floorplan*), and passed every check that applies
 (``build/signoff/detpost/report.json``, figures in ``runs/signoff.csv``).
+
+Changes since release 1.1
+-------------------------
+
+Release 1.2 adds ``nms_any_class`` at chain bit 431 (``doc/interface.rst``,
+*Register map*). With it at 1, suppression ignores the class. This is an
+interface change: 1.0 and 1.1 ignored bit 431 on ``ring_update`` and read
+it as 0, so software written for them that shifts a 1 into bit 431 now
+selects the class-agnostic mode. Software must write 0 there to keep
+class-aware suppression. The status bits 429 and 430 keep their places, and
+the chain stays 432 bits long.
+
+The ECO added 36 cells and rerouted 74 nets (``runs/eco2_any_class.rst``).
+The sign-off compared the 1.2 layout with that of 1.1 and found the ports,
+pins, pin order, outline and placement unchanged, and the clock tree
+unchanged but for its three new sinks. The LEF is the same file as that of
+1.0 and 1.1.
+
+=====================================  ====================  ====================
+figure                                 1.1                   1.2
+=====================================  ====================  ====================
+chain bit 431                          reads 0, not loaded   ``nms_any_class``
+core_clk minimum period, SS view       662.7 ps              662.7 ps
+core_clk minimum period, FF view       462.3 ps              462.2 ps
+ring inputs, setup left at SS          4114.1 ps             4114.2 ps
+ring inputs, hold left at FF           38.5 ps               45.7 ps
+scan chains 7 and 13                   1,233, inverting      1,234, not inverting
+scan chain 15                          865, inverting        866, not inverting
+flip-flops                             19,370                19,373
+netlist view, instances                107,751               107,787
+SPEF, nets                             113,547               113,583
+=====================================  ====================  ====================
+
+The view figures are those of ``make check-model`` on the views of each
+release in the make signoff of 15:11 to 17:46; every other port figure
+of the views is within 0.1 ps of 1.1. The ring inputs' hold grew because
+the capture term of chain bit 431 loads ``ring_rst_n`` and
+``ring_capture``. The chain figures are those of the ECO's chain report.
 
 Changes since release 1.0
 -------------------------
@@ -56,9 +97,10 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views`` from the
-routed database of the timing ECO (``eco1/5_route.odb``) and the final GDS
-of the same layout. ``make views-1.0`` writes those of release 1.0 into
-``build/views_1.0``. Nothing in either is committed. They depend on the
+routed database of the functional ECO (``eco2/5_route.odb``) and the final
+GDS of the same layout, with the constraints of release 1.2. ``make
+views-1.1`` and ``make views-1.0`` write those of the earlier releases into
+``build/views_1.1`` and ``build/views_1.0``. Nothing in them is committed. They depend on the
 layout, so on a changed layout make runs the layout flow and the ECO first.
 In the make signoff of 01:03 the views of 1.0 took 51 s on 4 threads.
 
@@ -71,12 +113,12 @@ file                        contents                                      writte
                             pins on the M9 straps, M1 to M7 closed and
                             the M8 straps as obstructions
 ``detpost.v``               netlist without taps, fill and decaps         ``flow/views_abstract.tcl``
-                            (107,751 instances, the 14 memories among
-                            them)
+                            (107,787 instances in 1.2, the 14 memories
+                            among them)
 ``detpost_ss.lib``,         timing model, one corner a session, written   ``flow/views.tcl``
 ``detpost_ff.lib``          from the functional constraints without the
                             driving cell
-``detpost_ss.spef``,        extraction of 113,547 nets, written in the    ``flow/views.tcl``
+``detpost_ss.spef``,        extraction of 113,583 nets, written in the    ``flow/views.tcl``
 ``detpost_ff.spef``         session of its corner
 ``detpost_func.sdc``,       the mode's constraints as the routed block    ``flow/views_sdc.tcl``
 ``detpost_shift.sdc``       resolves them, both corners loaded
@@ -204,17 +246,19 @@ two are asynchronous. The block crosses between them by itself
 (``doc/interface.rst``, *Register ring*). In shift mode both clocks run at
 5 ns (200 MHz).
 
-The clock report (``make clock-report`` in the make signoff of 01:03, with
-the route check's SPEF at both corners) gives the late clock arrival at the
-registers from the block's clock pins. It includes the 5% derate and the
-specification's BUFx4 driver at the clock port.
+The clock report (``make clock-report`` on the layout of 1.2 in the make
+signoff of 15:11 to 17:46, with the route check's SPEF at both corners)
+gives the late clock arrival at the registers from the block's clock pins.
+It includes the 5% derate and the specification's BUFx4 driver at the
+clock port. The three new flip-flops moved no figure by more than 0.1 ps
+from those of 1.0 and 1.1.
 
 ==========  ============  ==========================  ==========================
 clock       sinks         SS: min, mean, max (ps)     FF: min, mean, max (ps)
 ==========  ============  ==========================  ==========================
-core_clk    18,505 flops  334.5, 360.0, 375.4         201.7, 211.1, 229.6
-core_clk    14 memories   113.3, 271.6, 403.9         65.7, 164.2, 253.3
-ring_clk    865 flops     204.5, 210.4, 216.2         117.7, 123.8, 130.5
+core_clk    18,507 flops  334.5, 360.1, 375.4         201.7, 211.2, 229.7
+core_clk    14 memories   113.3, 271.7, 403.9         65.7, 164.2, 253.3
+ring_clk    866 flops     204.6, 210.4, 216.2         117.7, 123.8, 130.5
 ==========  ============  ==========================  ==========================
 
 The port budgets count from the mean arrival at the registers, midway
@@ -255,9 +299,8 @@ No path runs from an input port to an output port inside the block, and
 come straight from flip-flops.
 
 With these budgets used exactly, the views leave the following on the
-block's side (``make check-model`` on the views of 1.1, view figures;
-the rows without ``npu_ready`` and the NPU inputs' hold are as in the make
-signoff of 01:03). Setup binds at SS and hold at FF.
+block's side (``make check-model`` on the views of 1.2 in the make signoff
+of 15:11 to 17:46, view figures). Setup binds at SS and hold at FF.
 
 ====================  ==============  ==============  ==========================
 ports                 setup, SS (ps)  hold, FF (ps)   clock to output, SS / FF
@@ -266,7 +309,7 @@ NPU inputs            62.8            42.1            \-
 ``npu_ready``         \-              \-              556.3 / 280.2 ps
 ``det_ready``         41.9            33.1            \-
 detection outputs     \-              \-              558.5 / 247.2 ps
-ring inputs           4114.1          38.5            \-
+ring inputs           4114.2          45.7            \-
 ``ring_out``          \-              \-              356.5 / 171.8 ps
 ====================  ==============  ==============  ==========================
 
@@ -312,18 +355,26 @@ the reset released after cycle 8.
 Scan
 ----
 
-Full scan has 16 chains, stitched by placement (the flow's scan report in
-the make signoff of 01:03). Each chain shifts on its own clock, and the
-clock gates pass the clock while ``scan_en`` is high. ``scan_en`` reaches
-the 19,370 scan enables through a tree of 45 branch and 629 leaf buffers.
+Full scan has 16 chains, stitched by placement in release 1.0, and each
+new flip-flop of release 1.2 ends a chain (the ECO's own chain report in
+the make signoff of 15:11 to 17:46). Each chain shifts on its own clock,
+and the clock gates pass the clock while ``scan_en`` is high. ``scan_en``
+reaches the 19,373 scan enables through a tree of 45 branch and 629 leaf
+buffers.
 
-==================================  ========  =============  ========
-chains                              clock     flip-flops     inverts
-==================================  ========  =============  ========
-0, 2, 3, 5, 6, 8, 9, 11, 12 and 14  core_clk  1,234 each     no
-1, 4, 7, 10 and 13                  core_clk  1,233 each     yes
-15                                  ring_clk  865            yes
-==================================  ========  =============  ========
+=============================================  ========  =============  ========
+chains                                         clock     flip-flops     inverts
+=============================================  ========  =============  ========
+0, 2, 3, 5, 6, 7, 8, 9, 11, 12, 13 and 14      core_clk  1,234 each     no
+1, 4 and 10                                    core_clk  1,233 each     yes
+15                                             ring_clk  866            no
+=============================================  ========  =============  ========
+
+In release 1.1 chains 7 and 13 held 1,233 flip-flops and inverted, and
+chain 15 held 865 and inverted. The new flip-flops end them:
+``u_ctrl.active_any_class$_DFFE_PP_`` chain 7,
+``u_ring.stage_any_class$_DFFE_PP_`` chain 13 and
+``u_ring.hold_any_class$_DFFE_PP_`` chain 15.
 
 The scan ports stand on the south edge west of the clock pin, at the x
 positions below, and ``scan_en`` at x 52.092 um. They are not on a regular
@@ -350,8 +401,10 @@ chain  ``scan_in`` (um)   ``scan_out`` (um)
 15     6.156              7.596
 =====  =================  =================
 
-The scan shift check passed all 16 chains with the 19,370 flip-flops in
-their listed order (``make scan-shift`` in the make signoff of 01:03). In
+The scan shift check passed all 16 chains with the 19,373 flip-flops of
+release 1.2 in their listed order (``make scan-shift`` on the ECO's layout
+in the make signoff of 15:11 to 17:46), as it did with the 19,370 of
+1.0 in the make signoff of 01:03. In
 functional mode ``scan_en`` must be held low and ``scan_out`` carries no
 defined value.
 
@@ -375,9 +428,9 @@ ingress control) keep switching, and no data net toggles
 ===========================================  ==========  ===========================================
 figure                                       value       run
 ===========================================  ==========  ===========================================
-total power, workload at TT                  96.52 mW    sign-off of 1.1 (make signoff of 08:22)
-memories, workload (estimate)                75.70 mW    sign-off of 1.1 (make signoff of 08:22)
-standard cells, full load                    35.311 mW   ``make idle-power`` with the routed wires
+total power, workload at TT                  96.53 mW    sign-off of 1.2 (make signoff of 15:11)
+memories, workload (estimate)                75.70 mW    sign-off of 1.2 (make signoff of 15:11)
+standard cells, full load                    35.317 mW   ``make idle-power`` with the routed wires
 standard cells, idle with ring_clk running   0.397 mW    ``make idle-power`` with the routed wires
 idle against full load (limit 15%)           1.1%        ``make idle-power`` with the routed wires
 memories, idle (leakage, estimate)           1.80 mW     ``make idle-power`` with the routed wires
@@ -385,22 +438,29 @@ memories, idle (leakage, estimate)           1.80 mW     ``make idle-power`` wit
 
 The idle-power figures were taken at TT on the routed netlist with the
 route check's SPEF, over a full-load window of 45.2 us and an idle window of
-21.0 us of the workload test, by ``make idle-power`` on the ECO's layout in
-the make signoff of 08:22 (0.395 and 35.308 mW on the layout of 1.0 in the
-make signoff of 01:03). The top should budget about 97 mW a copy at full load and about
-2.2 mW idle, and note that most of both is the memories' estimate.
+21.0 us of the workload test, by ``make idle-power`` on the layout of 1.2
+in the make signoff of 15:11 to 17:46 (35.308 and 0.395 mW on the
+layout of 1.0, 35.311 and 0.397 mW on that of 1.1, in the same make). The
+workload runs with ``nms_any_class`` at 0. The top should budget about
+97 mW a copy at full load and about 2.2 mW idle, and note that most of both
+is the memories' estimate.
 
 Open points
 -----------
 
 * Memory timing and power rest on typical-only views, as above.
-* Equivalence of the final netlist of 1.1 with the RTL was proved for all
-  but 232 of its 60,952 compare points in its sign-off run of the make
-  signoff of 08:22, the decoder's area products among them (369 in the 1.0
-  run of the same make signoff; the count moves from run to run). Those
-  points rest on 64 random runs of 20,000 cycles, which found no
-  difference. Both equivalence checks held ``scan_en`` at 0 and left the
-  scan outputs out.
+* The sign-off's check of the final netlist of 1.2 against its RTL proved
+  all but 369 of its 60,961 compare points in its run of the make signoff
+  of 15:11, the decoder's area products among them (369 in the 1.0 run and
+  232 in the 1.1 run of the same make signoff; the count moves from run to
+  run). Those points rest on 64 random runs of 20,000 cycles, which found
+  no difference. The project's own equivalence step proved the routed
+  netlist of 1.2 equal to the patched RTL with no open point (``make
+  equivalence-eco2`` in the same make signoff), and that of 1.0 equal to
+  its RTL (``make equivalence`` in the CI run of ``89b8dfb``). The
+  sign-off proved the netlist of 1.2 equal to its reference netlist with no
+  undecided point. All equivalence checks held ``scan_en`` at 0 and left
+  the scan outputs out.
 * The kit's DRC deck ran on 152 of the die's 760 windows, and its markers
   in 14 rules that stock blocks also break (93,247 of them) were not
   judged.

@@ -27,6 +27,12 @@ run                                stage         WNS        TNS        hold     
 `eco1_timing.rst`_ 2 (07:33)       timing ECO    +10.3 ps   0          +8.7 ps   \-        0    \-
 ``make signoff`` 1.1 (10:03)       sign-off      +10.3 ps   0          +8.7 ps   34        0    15,750 um2
 `release_1.1.rst`_ (10:39)         sign-off      +10.3 ps   0          +8.7 ps   34        0    15,750 um2
+`eco2_any_class.rst`_ 1            function ECO  -511.6 ps  \-         +8.7 ps   \-        0    \-
+`eco2_any_class.rst`_ 2            function ECO  -95.2 ps   \-         +8.7 ps   \-        0    \-
+`eco2_any_class.rst`_ 3            function ECO  +10.3 ps   0          +5.4 ps   \-        0    \-
+`eco2_any_class.rst`_ 4            function ECO  +10.3 ps   0          +8.7 ps   25 (24)   0    \-
+``make signoff`` 1.2 (17:46)       sign-off      +10.3 ps   0          +8.7 ps   25        0    15,755 um2
+`release_1.2.rst`_ (18:26)          sign-off      +10.3 ps   0          +8.7 ps   25        0    15,755 um2
 =================================  ============  =========  =========  ========  ========  ===  ==========
 
 The runs A to P of ``floorplan_congestion.rst`` moved the run buffers
@@ -54,6 +60,23 @@ the route check of the ECO's layout, which equals that of P, and both
 sign-off runs gave +15.1 ps setup and +8.6 ps hold, as did the release run
 on the ECO's configuration in ``release_1.1.rst``.
 
+The functional ECO of release 1.2 runs on the routed database of the
+timing ECO, and its rows give the stage's own figures with both corners
+loaded. Its first two attempts placed the active copy of the new field
+too far from its sources or from the IoU units and missed setup; the third
+met timing but left long unbuffered connections whose slew the sign-off
+failed, and missed shift-mode hold at the new crossing; the fourth is the
+stage that make runs. Its overflow is that of a global route of the
+finished database with the flow's settings, against 24 edges for the
+database of 1.1 routed the same way (``make global-route-eco2``).
+``make signoff`` of 15:11 to 17:46 rebuilt 1.0, 1.1 and 1.2 from a clean
+checkout of ``89b8dfb``; the 1.2 row gives the route check of its layout.
+The sign-off runs of 1.0 and 1.1 passed and repeated their figures of
+``8690a1b``; that of 1.2 failed one fault replay, whose script damaged the
+wrong file (``eco2_any_class.rst``), and the release run in
+``release_1.2.rst`` passed on the same build after the script was fixed.
+All three gave +15.1 ps setup and +8.6 ps hold.
+
 The run of 19:25 repeated that of 18:59 after a change to the comments of the
 constraints, and gave the same figures. The run of 18:36 was timed only by its
 own ECO, on the flow's constraints and before the route check read the SPEF
@@ -70,3 +93,5 @@ registers, which the route check does not cover.
 .. _release_1.0.rst: release_1.0.rst
 .. _eco1_timing.rst: eco1_timing.rst
 .. _release_1.1.rst: release_1.1.rst
+.. _eco2_any_class.rst: eco2_any_class.rst
+.. _release_1.2.rst: release_1.2.rst
