@@ -9,6 +9,7 @@ BUILD := build
 MEMORY_LIBS := $(foreach memory,fakeram7_256x256 fakeram_256x128 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
 
 include tools/tools.mk
+include tools/grade.mk
 
 # The project's own checks, beside those of the sign-off command.
 -include scripts/checks.mk
@@ -353,8 +354,9 @@ doc/images/detpost_congestion.png: $(LAYOUT)/detpost_placed.def $(RESULTS)/5_rou
 # functional constraints without the port driver, which some model writers
 # count into every arc. The same session extracts that corner's SPEF. The
 # mode constraints are written as the routed block resolves them. The views
-# of release 1.2 are the hand-off; those of releases 1.0 and 1.1 are built
-# beside them for their own checks.
+# of release 1.2 are the hand-off of that release and those of the grade the
+# hand-off of release 1.3; those of releases 1.0 and 1.1 are built beside them
+# for their own checks.
 VIEWS := $(BUILD)/views
 BASE_VIEWS := $(BUILD)/views_1.0
 ECO_VIEWS := $(BUILD)/views_1.1
@@ -399,6 +401,153 @@ $(eval $(call view_rules,$(VIEWS),$(ECO2_RESULTS)/5_route.odb,$(ECO2_RESULTS)/6_
 $(eval $(call view_rules,$(ECO_VIEWS),$(ECO_RESULTS)/5_route.odb,$(ECO_RESULTS)/6_final.gds,constraints))
 $(eval $(call view_rules,$(BASE_VIEWS),$(RESULTS)/5_route.odb,$(RESULTS)/6_final.gds,constraints))
 
+# SPEED GRADE 1.634 GHZ
+# Release 1.3 closes the function of release 1.2 at 612 ps in a new layout
+# with the outline, pins and pin order of release 1.2 (runs/grade_1634.rst).
+# Its RTL is the 1.2 copy with the grade's own patch on top, in a copy of its
+# own; a patch that does not apply exactly stops the build. The grade's
+# constraints are read where they stand.
+GRADE := $(BUILD)/grade_1634
+GRADE_SOURCE := $(GRADE)/src
+GRADE_PATCH := grade_1634/rtl.patch
+GRADE_FUNC_SDC := grade_1634/constraints/detpost_func.sdc
+GRADE_SHIFT_SDC := grade_1634/constraints/detpost_shift.sdc
+GRADE_PERIOD_NS := 0.612
+GRADE_RTL = $(GRADE_SOURCE)/rtl/detpost_pkg.sv $(filter-out %/detpost_pkg.sv,$(sort $(wildcard $(GRADE_SOURCE)/rtl/*.sv)))
+$(eval $(call stamp,grade_source,$(ECO2_SOURCE_FILES) $(GRADE_PATCH) scripts/grade_design.py,$(GRADE_PERIOD_NS) $(GRADE_FUNC_SDC)))
+
+.PHONY: grade-source grade-synth
+grade-source: $(GRADE)/source.done
+$(GRADE)/source.done: $(STAMPS)/grade_source $(ECO2)/source.done
+	rm -rf $(GRADE_SOURCE) $@ && mkdir -p $(GRADE)
+	cp -r $(ECO2_SOURCE) $(GRADE_SOURCE)
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(GRADE_SOURCE) -i $(abspath $(GRADE_PATCH)) \
+	  || { echo "grade: $(GRADE_PATCH) does not apply"; exit 1; }
+	rm -r $(GRADE_SOURCE)/constraints
+	cp design.json $(GRADE_SOURCE)/design.json
+	python3 scripts/copy_design.py $(GRADE_SOURCE)
+	python3 scripts/grade_design.py $(GRADE_SOURCE) --period-ns $(GRADE_PERIOD_NS) --sdc $(GRADE_FUNC_SDC)
+	touch $@
+
+# SLVT is open to synthesis, which takes it where a path needs it.
+GRADE_SYNTH := $(GRADE)/synth
+$(eval $(call stamp,grade_synth,$(ECO2_PATCHES) $(GRADE_PATCH) $(RTL) $(GRADE_FUNC_SDC) tools/synth_grade.tcl tools/grade.mk,$(SYNTHESIS)))
+grade-synth: $(GRADE_SYNTH)/detpost.v
+$(GRADE_SYNTH)/detpost.v: $(STAMPS)/grade_synth | $(GRADE)/source.done
+	rm -rf $(GRADE_SYNTH) && mkdir -p $(GRADE_SYNTH)
+	$(call synthesize_grade,$(GRADE_SYNTH),$(GRADE_FUNC_SDC),$(GRADE_RTL)) 2>&1 | tee $(GRADE_SYNTH)/synth.log
+	python3 flow/unit_cells.py $@ > $(GRADE_SYNTH)/registers_by_unit.txt
+
+# The grade's layout is a flow variant of its own, from floorplan to the final
+# stage, with the settings of flow/config_1634.mk.
+GRADE_VARIANT := grade1634
+GRADE_RESULTS := $(LAYOUT)/results/asap7/detpost/$(GRADE_VARIANT)
+GRADE_REPORTS := $(LAYOUT)/reports/asap7/detpost/$(GRADE_VARIANT)
+GRADE_LOGS := $(LAYOUT)/logs/asap7/detpost/$(GRADE_VARIANT)
+ORFS_GRADE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(SETUP))/flow/config_1634.mk \
+  WORK_HOME=$(abspath $(LAYOUT)) FLOW_VARIANT=$(GRADE_VARIANT) OPENROAD_EXE=$(ROUTER) NUM_CORES=8 \
+  SYNTH_NETLIST_FILES=$(abspath $(GRADE_RESULTS))/1_2_yosys.v \
+  -o $(abspath $(GRADE_RESULTS))/1_2_yosys.v -o $(abspath $(GRADE_RESULTS))/1_2_yosys.sdc
+
+GRADE_FLOORPLAN_FILES := flow/config.mk flow/config_1634.mk flow/set_rc.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+  flow/pdn.tcl flow/clock_gates.tcl flow/clock_gates_1634.tcl $(GRADE_FUNC_SDC)
+GRADE_PLACE_FILES := flow/scan_stitch.tcl flow/place_repair.tcl flow/merge_vt.tcl
+GRADE_CTS_FILES := flow/pre_cts.tcl flow/post_cts_1634.tcl
+GRADE_ECO_FILES := flow/eco_hold.tcl flow/set_rc.tcl $(GRADE_FUNC_SDC)
+
+GRADE_NETLIST ?= $(GRADE_SYNTH)/detpost.v
+$(GRADE_RESULTS)/1_2_yosys.v: $(GRADE_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+	printf 'set ::flow_scan_free 1\nsource %s\n' $(abspath $(SETUP))/$(GRADE_FUNC_SDC) > $(GRADE_RESULTS)/1_2_yosys.sdc
+
+.PHONY: grade-floorplan grade-place grade-cts grade-route grade-final
+grade-floorplan: $(GRADE_RESULTS)/2_floorplan.odb
+grade-place: $(GRADE_RESULTS)/3_place.odb $(LAYOUT)/detpost_grade_placed.def
+grade-cts: $(GRADE_RESULTS)/4_cts.odb
+grade-route: $(GRADE_RESULTS)/5_route.odb
+grade-final: $(GRADE_RESULTS)/6_final.gds
+
+$(GRADE_RESULTS)/2_floorplan.odb: $(GRADE_RESULTS)/1_2_yosys.v $(addprefix $(SETUP)/,$(GRADE_FLOORPLAN_FILES))
+	rm -f $(GRADE_RESULTS)/1_synth.* $(GRADE_RESULTS)/2_*
+	$(ORFS_GRADE) floorplan
+
+$(GRADE_RESULTS)/3_place.odb: $(GRADE_RESULTS)/2_floorplan.odb $(addprefix $(SETUP)/,$(GRADE_PLACE_FILES))
+	rm -f $(GRADE_RESULTS)/3_*
+	$(ORFS_GRADE) place
+
+$(GRADE_RESULTS)/4_cts.odb: $(GRADE_RESULTS)/3_place.odb $(addprefix $(SETUP)/,$(GRADE_CTS_FILES))
+	rm -f $(GRADE_RESULTS)/4_*
+	$(ORFS_GRADE) cts
+
+$(GRADE_RESULTS)/5_3_fillcell.odb: $(GRADE_RESULTS)/4_cts.odb
+	rm -f $(GRADE_RESULTS)/5_*
+	$(ORFS_GRADE) $(abspath $@)
+
+$(GRADE_RESULTS)/5_route.odb: $(GRADE_RESULTS)/5_3_fillcell.odb $(addprefix $(SETUP)/,$(GRADE_ECO_FILES))
+	mkdir -p $(GRADE_LOGS)
+	DATABASE=$(abspath $<) OUTPUT=$(abspath $@) SDC=$(abspath $(SETUP))/$(GRADE_FUNC_SDC) \
+	  SPEF=$(abspath $(GRADE_RESULTS))/5_route.spef REPORTS=$(abspath $(GRADE_REPORTS)) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  SETUP_MARGIN=$(ECO_SETUP_MARGIN) NUM_CORES=8 DONT_USE_CELLS='$(GRADE_DONT_USE)' \
+	  SET_RC=$(abspath $(SETUP))/flow/set_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call router_script,$(SETUP)/flow/eco_hold.tcl) 2>&1 | tee $(GRADE_LOGS)/5_4_eco_hold.log
+
+$(GRADE_RESULTS)/6_final.gds: $(GRADE_RESULTS)/5_route.odb
+	rm -f $(GRADE_RESULTS)/6_*
+	$(ORFS_GRADE) finish
+
+GRADE_DONT_USE = $(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config_1634.mk)
+
+GRADE_PLACED_DEF := $(LAYOUT)/detpost_grade_placed.def
+GRADE_ROUTED_DEF := $(LAYOUT)/detpost_grade_routed.def
+
+$(LAYOUT)/detpost_grade_placed.odb: $(GRADE_RESULTS)/3_place.odb
+	cp $< $@
+
+$(LAYOUT)/detpost_grade_routed.odb: $(GRADE_RESULTS)/5_route.odb
+	cp $< $@
+
+# The grade's hand-off views, beside those of the earlier releases.
+GRADE_VIEWS := $(BUILD)/views_1.3
+.PHONY: views-1.3
+views-1.3: $(call view_files,$(GRADE_VIEWS))
+$(eval $(call view_rules,$(GRADE_VIEWS),$(GRADE_RESULTS)/5_route.odb,$(GRADE_RESULTS)/6_final.gds,grade_1634/constraints))
+
+# GRADE CHECKS
+.PHONY: grade-timing-placed grade-view-period check-route-grade early-grade equivalence-grade
+# The timing views' minimum period, judged on the tree with estimated wires
+# before routing, one corner a session.
+grade-view-period: $(GRADE_RESULTS)/4_cts.odb
+	mkdir -p $(LAYOUT)/grade_view_period
+	for corner in $(VIEW_CORNERS); do \
+	  NUM_CORES=4 PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(abspath $<) CORNER=$$corner SET_RC=$(abspath flow/set_rc.tcl) \
+	    SDC=$(abspath $(GRADE_FUNC_SDC)) OUTPUT=$(abspath $(LAYOUT))/grade_view_period/detpost_$$corner.lib PERIOD=612 \
+	    $(call router_script,flow/view_period.tcl) > $(LAYOUT)/grade_view_period/$$corner.log 2>&1 \
+	    || { grep 'view_period\|Error' $(LAYOUT)/grade_view_period/$$corner.log; exit 1; }; \
+	  grep 'FLW-098[13]' $(LAYOUT)/grade_view_period/$$corner.log; \
+	done
+
+grade-timing-placed: $(GRADE_RESULTS)/3_place.odb
+	DATABASE=$(abspath $<) SDC=$(GRADE_FUNC_SDC) SET_RC=flow/set_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  REPORT=$(abspath $(LAYOUT))/grade_placed_timing.rpt $(call router_script,flow/report_timing.tcl)
+
+check-route-grade: $(GRADE_RESULTS)/5_route.odb
+	DATABASE=$(abspath $<) PENDING=signoff/pending REPORTS=$(abspath $(GRADE_REPORTS)) SDC=$(GRADE_FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SPEF=$(abspath $(LAYOUT))/grade_check_route.spef $(call router_script,flow/check_route.tcl) | tee $(LAYOUT)/grade_check_route.log
+
+GRADE_SIGNOFF_CONFIG := signoff/detpost_1634.toml
+early-grade: $(LAYOUT)/detpost_grade_placed.def
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff/early_1634
+
+EQUIVALENCE_GRADE_DIR := $(BUILD)/equivalence_grade
+equivalence-grade: $(GRADE_RESULTS)/5_route.odb $(GRADE_SYNTH)/detpost.v
+	rm -rf $(EQUIVALENCE_GRADE_DIR) && mkdir -p $(EQUIVALENCE_GRADE_DIR)/inputs
+	DATABASE=$(abspath $<) NETLIST=$(abspath $(EQUIVALENCE_GRADE_DIR))/inputs/routed.v REMOVE_PORTS=scan_out \
+	  $(call router_script,flow/write_netlist.tcl)
+	$(call reference,$(EQUIVALENCE_GRADE_DIR)/inputs/reference.v,$(GRADE_RTL))
+	$(call equivalence_job,$(EQUIVALENCE_GRADE_DIR),$(GRADE_SYNTH)/stages)
+	cd "$$(realpath $(EQUIVALENCE_GRADE_DIR))" && $(call prove,job.yaml)
+
 # SIGN-OFF
 .PHONY: ci signoff clean
 # CI runs every check even after one fails, and fails at the end.
@@ -413,13 +562,16 @@ ci:
 	$(MAKE) --keep-going slvt-share check-floorplan CHECKS=$(ECO2_CHECKS) SLVT_DESIGN=$(ECO2_ROUTED_DEF) \
 	  FLOORPLAN_DEF=$(ECO2_ROUTED_DEF) FLOORPLAN_CHAINS=$(ECO2_REPORTS)/scan_chains.txt || status=1; \
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only design,bench,mutants --out $(BUILD)/signoff/ci_eco2 || status=1; \
+	$(MAKE) --keep-going grade-route check-route-grade early-grade equivalence-grade || status=1; \
+	$(MAKE) --keep-going check-floorplan FLOORPLAN_DEF=$(GRADE_PLACED_DEF) FLOORPLAN_CHAINS=$(GRADE_REPORTS)/scan_chains.txt || status=1; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_1634 || status=1; \
 	exit $$status
 
 # The own checks of each layout run first, since the sign-off replays their
 # faults on what they build. All always run, and the target fails at the end.
 # The sign-off runs without make's flags, which its fault replays would
-# otherwise inherit. Releases 1.0, 1.1 and 1.2 are signed off one after the
-# other, each with its own configuration.
+# otherwise inherit. Each release is signed off with its own configuration,
+# in two pairs side by side.
 ECO_SIGNOFF_CONFIG := signoff/detpost_eco1.toml
 ECO_CHECKS := $(BUILD)/checks/$(ECO_VARIANT)
 ECO_ROUTED_DEF := $(LAYOUT)/detpost_eco1_routed.def
@@ -428,10 +580,17 @@ ECO2_SIGNOFF_CONFIG := signoff/detpost_eco2.toml
 ECO2_CHECKS := $(BUILD)/checks/$(ECO2_VARIANT)
 ECO2_ROUTED_DEF := $(LAYOUT)/detpost_eco2_routed.def
 ECO2_SPEF := $(LAYOUT)/eco2_check_route.spef
+GRADE_CHECKS := $(BUILD)/checks/grade
+GRADE_SPEF := $(LAYOUT)/grade_check_route.spef
 SIGNOFF_ARGS ?=
+SIGNOFF_CORES ?= 7
+# Two sign-off runs go side by side, each on half the cores.
+signoff_run = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
+  > $(BUILD)/signoff_$(notdir $(basename $(1))).log 2>&1; status=$$?; cat $(BUILD)/signoff_$(notdir $(basename $(1))).log; (exit $$status)
 signoff: final views-1.0 $(LAYOUT)/detpost_routed.def $(LAYOUT)/detpost_placed.def check-route \
-  eco-final views-1.1 $(ECO_ROUTED_DEF) check-route-eco eco2-final views $(ECO2_ROUTED_DEF) check-route-eco2
-	status=0; \
+  eco-final views-1.1 $(ECO_ROUTED_DEF) check-route-eco eco2-final views $(ECO2_ROUTED_DEF) check-route-eco2 \
+  grade-final views-1.3 $(GRADE_ROUTED_DEF) $(GRADE_PLACED_DEF) check-route-grade
+	status=0; rm -f $(BUILD)/signoff.failed; \
 	$(MAKE) checks check-floorplan CLOCK_SLOW_SPEF=$(LAYOUT)/check_route.spef CLOCK_FAST_SPEF=$(LAYOUT)/check_route.spef \
 	  POWER_SPEF=$(LAYOUT)/check_route.spef MODEL_VIEWS=$(BASE_VIEWS) || status=1; \
 	$(MAKE) slvt-share scan-shift reset-check-netlist idle-power clock-report check-model check-floorplan \
@@ -446,9 +605,20 @@ signoff: final views-1.0 $(LAYOUT)/detpost_routed.def $(LAYOUT)/detpost_placed.d
 	  SCAN_LISTING=$(ECO2_RESULTS)/scan_chains.tsv RESET_NETLIST=$(ECO2_CHECKS)/scan/detpost_stitched.v \
 	  CLOCK_SLOW_SPEF=$(ECO2_SPEF) CLOCK_FAST_SPEF=$(ECO2_SPEF) POWER_SPEF=$(ECO2_SPEF) POWER_CONSTRAINTS=$(ECO2_FUNC_SDC) \
 	  MODEL_VIEWS=$(VIEWS) MODEL_PERIOD_BOUND=1 || status=1; \
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(ECO2_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) reset-check slvt-share scan-shift reset-check-netlist idle-power clock-report check-model check-floorplan \
+	  equivalence-grade CHECKS=$(GRADE_CHECKS) RESET_RTL=$(GRADE_SOURCE)/rtl SLVT_DESIGN=$(GRADE_ROUTED_DEF) \
+	  CLOCK_DESIGN=$(GRADE_ROUTED_DEF) CLOCK_SDC=$(GRADE_FUNC_SDC) FLOORPLAN_DEF=$(GRADE_PLACED_DEF) \
+	  FLOORPLAN_CHAINS=$(GRADE_REPORTS)/scan_chains.txt SCAN_DATABASE=$(GRADE_RESULTS)/5_route.odb \
+	  SCAN_REPORT=$(GRADE_REPORTS)/scan_chains.txt SCAN_LISTING=$(GRADE_RESULTS)/scan_chains.tsv \
+	  RESET_NETLIST=$(GRADE_CHECKS)/scan/detpost_stitched.v CLOCK_SLOW_SPEF=$(GRADE_SPEF) CLOCK_FAST_SPEF=$(GRADE_SPEF) \
+	  POWER_SPEF=$(GRADE_SPEF) POWER_CONSTRAINTS=$(GRADE_FUNC_SDC) POWER_PERIOD_NS=$(GRADE_PERIOD_NS) \
+	  MODEL_VIEWS=$(GRADE_VIEWS) MODEL_PERIOD_BOUND=1 MODEL_CORE_PERIOD=612 || status=1; \
+	{ $(call signoff_run,$(SIGNOFF_CONFIG)) || touch $(BUILD)/signoff.failed; $(call signoff_run,$(ECO_SIGNOFF_CONFIG)) \
+	  || touch $(BUILD)/signoff.failed; } & \
+	{ $(call signoff_run,$(ECO2_SIGNOFF_CONFIG)) || touch $(BUILD)/signoff.failed; $(call signoff_run,$(GRADE_SIGNOFF_CONFIG)) \
+	  || touch $(BUILD)/signoff.failed; } & \
+	wait; \
+	if [ -e $(BUILD)/signoff.failed ]; then status=1; fi; \
 	exit $$status
 
 clean:

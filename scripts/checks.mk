@@ -51,6 +51,7 @@ idle-power:
 
 # CLOCK TREE
 CLOCK_DESIGN ?= $(BUILD)/flow/detpost_routed.def
+CLOCK_SDC ?= $(FUNC_SDC)
 CLOCK_SLOW_SPEF ?=
 CLOCK_FAST_SPEF ?=
 CLOCK_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -65,7 +66,7 @@ clock_libs = $(foreach flavour,LVT SLVT RVT,$(foreach group,AO INVBUF OA SEQ SIM
 
 # $(call clock_corner,CORNER,LIBERTY CORNER,SPEF)
 define clock_corner
-@CLOCK_DESIGN=$(CLOCK_DESIGN) CLOCK_LEFS="$(CLOCK_LEFS)" CLOCK_SDC=$(FUNC_SDC) CLOCK_RC_TCL=flow/set_rc.tcl \
+@CLOCK_DESIGN=$(CLOCK_DESIGN) CLOCK_LEFS="$(CLOCK_LEFS)" CLOCK_SDC=$(CLOCK_SDC) CLOCK_RC_TCL=flow/set_rc.tcl \
   PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_CORNER=$(1) CLOCK_LIBS="$(call clock_libs,$(2))" CLOCK_SPEF=$(3) \
   openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(CHECKS)/clock/$(1).log 2>&1 || \
   { grep -v 'WARNING\|^\[INFO' $(CHECKS)/clock/$(1).log; exit 1; }
@@ -106,16 +107,17 @@ MODEL_SS_LIB ?= $(MODEL_VIEWS)/detpost_ss.lib
 MODEL_FF_LIB ?= $(MODEL_VIEWS)/detpost_ff.lib
 MODEL_TOLERANCE_PS ?= 5
 MODEL_PERIOD_BOUND ?= 0
+MODEL_CORE_PERIOD ?= 673
 MODEL_TIMEOUT ?= 900
 
 # $(call model_corner,CORNER,LIBERTY CORNER,MODEL)
 define model_corner
 @MODEL_ROLE=flat MODEL_CORNER=$(1) MODEL_CELL_LIBS="$(call clock_libs,$(2))" MODEL_NETLIST=$(MODEL_NETLIST) \
-  MODEL_SPEF=$(MODEL_VIEWS)/detpost_$(1).spef MODEL_WORK=$(CHECKS)/model MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) \
+  MODEL_SPEF=$(MODEL_VIEWS)/detpost_$(1).spef MODEL_WORK=$(CHECKS)/model MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) MODEL_CORE_PERIOD=$(MODEL_CORE_PERIOD) \
   timeout $(MODEL_TIMEOUT) $(call router_script,scripts/model_check.tcl) > $(CHECKS)/model/flat_$(1).log 2>&1 || \
   { grep 'model_check\|Error' $(CHECKS)/model/flat_$(1).log; echo "model_check: FAIL flat run of corner $(1)"; exit 1; }
 @MODEL_ROLE=model MODEL_CORNER=$(1) MODEL_CELL_LIBS="$(call clock_libs,$(2))" MODEL_LIB=$(3) \
-  MODEL_WORK=$(CHECKS)/model MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) MODEL_PERIOD_BOUND=$(MODEL_PERIOD_BOUND) \
+  MODEL_WORK=$(CHECKS)/model MODEL_TOLERANCE_PS=$(MODEL_TOLERANCE_PS) MODEL_PERIOD_BOUND=$(MODEL_PERIOD_BOUND) MODEL_CORE_PERIOD=$(MODEL_CORE_PERIOD) \
   timeout $(MODEL_TIMEOUT) $(call router_script,scripts/model_check.tcl) 2>&1 | grep -v '^read \|^Warning' | tee $(CHECKS)/model/model_$(1).log
 endef
 

@@ -43,7 +43,8 @@ if {$role ni {flat model}} {
 # PORT BUDGETS
 # In ps after the mean clock arrival at the registers, with the drive and load
 # of the functional constraints.
-set periods {core_clk 673 ring_clk 10000}
+set core_period [expr {[info exists ::env(MODEL_CORE_PERIOD)] ? $::env(MODEL_CORE_PERIOD) : 673}]
+set periods [list core_clk $core_period ring_clk 10000]
 set budgets {
   {npu     core_clk input  {npu_valid npu_sof npu_eof npu_data[*]}                    270  0}
   {npu     core_clk output {npu_ready}                                                270  0}
