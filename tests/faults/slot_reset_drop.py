@@ -8,7 +8,7 @@ text = path.read_text()
 
 # The output slots of the 1.634 GHz grade lose their reset, so det_valid,
 # which the slot flags drive, is unknown after a reset.
-pattern = re.compile(r"if \(rst\) begin\s*slot_valid\[s\] <= 1'b0;\s*slot_last\[s\] <= 1'b0;\s*end else if")
+pattern = re.compile(r"if \(rst\) begin\s*slot_valid_held\[s\] = 1'b0;\s*slot_last_held\[s\] = 1'b0;\s*end else if")
 if len(pattern.findall(text)) != 1:
     fail(f"the reset of the output slots was not found once in {path}")
 replace(path, pattern.sub("if", text))
