@@ -27,8 +27,8 @@ STAMPS := $(BUILD)/stamps
 define stamp
 $(STAMPS)/$(1): FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; { sha256sum $(2); echo '$(3)'; } | sha256sum > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 .PHONY: FORCE
 FORCE:
@@ -444,12 +444,14 @@ GRADE_VARIANT := grade1634
 GRADE_RESULTS := $(LAYOUT)/results/asap7/detpost/$(GRADE_VARIANT)
 GRADE_REPORTS := $(LAYOUT)/reports/asap7/detpost/$(GRADE_VARIANT)
 GRADE_LOGS := $(LAYOUT)/logs/asap7/detpost/$(GRADE_VARIANT)
+GRADE_CORES ?= 8
 ORFS_GRADE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(SETUP))/flow/config_1634.mk \
-  WORK_HOME=$(abspath $(LAYOUT)) FLOW_VARIANT=$(GRADE_VARIANT) OPENROAD_EXE=$(ROUTER) NUM_CORES=8 \
+  WORK_HOME=$(abspath $(LAYOUT)) FLOW_VARIANT=$(GRADE_VARIANT) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(GRADE_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(GRADE_RESULTS))/1_2_yosys.v \
   -o $(abspath $(GRADE_RESULTS))/1_2_yosys.v -o $(abspath $(GRADE_RESULTS))/1_2_yosys.sdc
 
-GRADE_FLOORPLAN_FILES := flow/config.mk flow/config_1634.mk flow/set_rc.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+GRADE_FLOORPLAN_FILES := flow/config.mk flow/config_1634.mk flow/set_rc.tcl flow/floorplan.tcl flow/floorplan_1634.tcl \
+  grade_1634/pins.tsv flow/scan_swap.tcl \
   flow/pdn.tcl flow/clock_gates.tcl flow/clock_gates_1634.tcl $(GRADE_FUNC_SDC)
 GRADE_PLACE_FILES := flow/scan_stitch.tcl flow/place_repair.tcl flow/merge_vt.tcl
 GRADE_CTS_FILES := flow/pre_cts.tcl flow/post_cts_1634.tcl
@@ -488,13 +490,19 @@ $(GRADE_RESULTS)/5_route.odb: $(GRADE_RESULTS)/5_3_fillcell.odb $(addprefix $(SE
 	mkdir -p $(GRADE_LOGS)
 	DATABASE=$(abspath $<) OUTPUT=$(abspath $@) SDC=$(abspath $(SETUP))/$(GRADE_FUNC_SDC) \
 	  SPEF=$(abspath $(GRADE_RESULTS))/5_route.spef REPORTS=$(abspath $(GRADE_REPORTS)) HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  SETUP_MARGIN=$(ECO_SETUP_MARGIN) NUM_CORES=8 DONT_USE_CELLS='$(GRADE_DONT_USE)' \
+	  SETUP_MARGIN=$(ECO_SETUP_MARGIN) NUM_CORES=$(GRADE_CORES) DONT_USE_CELLS='$(GRADE_DONT_USE)' \
 	  SET_RC=$(abspath $(SETUP))/flow/set_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call router_script,$(SETUP)/flow/eco_hold.tcl) 2>&1 | tee $(GRADE_LOGS)/5_4_eco_hold.log
 
 $(GRADE_RESULTS)/6_final.gds: $(GRADE_RESULTS)/5_route.odb
 	rm -f $(GRADE_RESULTS)/6_*
 	$(ORFS_GRADE) finish
+
+# The pins of release 1.2, from its final layout. The table is committed, so
+# that the grade's floorplan does not wait for the layouts of 1.0 to 1.2.
+.PHONY: grade-pins
+grade-pins: $(ECO2_RESULTS)/6_final.gds
+	python3 scripts/pin_table.py $(ECO2_RESULTS)/6_final.def grade_1634/pins.tsv
 
 GRADE_DONT_USE = $(shell sed -n 's/^override export DONT_USE_CELLS = //p' flow/config_1634.mk)
 
@@ -551,8 +559,17 @@ equivalence-grade: $(GRADE_RESULTS)/5_route.odb $(GRADE_SYNTH)/detpost.v
 # SIGN-OFF
 .PHONY: ci signoff clean
 # CI runs every check even after one fails, and fails at the end.
+# The grade's part runs beside the rest, on its own cores, once the sources
+# that both parts read are built.
 ci:
-	status=0; \
+	status=0; rm -f $(BUILD)/ci_grade.failed; \
+	$(MAKE) eco2-source grade-source || status=1; \
+	{ $(MAKE) --keep-going grade-route check-route-grade early-grade equivalence-grade GRADE_CORES=6 \
+	    || touch $(BUILD)/ci_grade.failed; \
+	  $(MAKE) --keep-going check-floorplan FLOORPLAN_DEF=$(GRADE_PLACED_DEF) FLOORPLAN_CHAINS=$(GRADE_REPORTS)/scan_chains.txt \
+	    || touch $(BUILD)/ci_grade.failed; \
+	  signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci_1634 \
+	    || touch $(BUILD)/ci_grade.failed; } > $(BUILD)/ci_grade.log 2>&1 & \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci || status=1; \
 	$(MAKE) --keep-going route check-route equivalence early check-floorplan reset-check scan-shift \
 	  $(LAYOUT)/detpost_routed.def slvt-share || status=1; \
@@ -562,9 +579,8 @@ ci:
 	$(MAKE) --keep-going slvt-share check-floorplan CHECKS=$(ECO2_CHECKS) SLVT_DESIGN=$(ECO2_ROUTED_DEF) \
 	  FLOORPLAN_DEF=$(ECO2_ROUTED_DEF) FLOORPLAN_CHAINS=$(ECO2_REPORTS)/scan_chains.txt || status=1; \
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only design,bench,mutants --out $(BUILD)/signoff/ci_eco2 || status=1; \
-	$(MAKE) --keep-going grade-route check-route-grade early-grade equivalence-grade || status=1; \
-	$(MAKE) --keep-going check-floorplan FLOORPLAN_DEF=$(GRADE_PLACED_DEF) FLOORPLAN_CHAINS=$(GRADE_REPORTS)/scan_chains.txt || status=1; \
-	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_1634 || status=1; \
+	wait; cat $(BUILD)/ci_grade.log; \
+	if [ -e $(BUILD)/ci_grade.failed ]; then status=1; fi; \
 	exit $$status
 
 # The own checks of each layout run first, since the sign-off replays their

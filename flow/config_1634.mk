@@ -9,6 +9,8 @@ export FLOW_SDC = $(LAYOUT_DIR)/../grade_1634/constraints/detpost_func.sdc
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICG*
 
 # FLOORPLAN
+export FOOTPRINT_TCL = $(LAYOUT_DIR)/floorplan_1634.tcl
+export GRADE_PINS = $(LAYOUT_DIR)/../grade_1634/pins.tsv
 export POST_PDN_TCL = $(LAYOUT_DIR)/clock_gates_1634.tcl
 
 # CLOCK TREE
@@ -17,9 +19,10 @@ export POST_CTS_TCL = $(LAYOUT_DIR)/post_cts_1634.tcl
 # views' later launch there.
 export ROOT_GATE_VIEW_MARGIN = 100
 # The flip-flops beside the root gate, and how far after the flip-flops' mean
-# their clock arrives.
+# their clock arrives at least. Both are port registers, which must stay
+# within 30 ps of the ports' mean clock arrival.
 export ROOT_ENABLE_FLOPS = u_clkrst.root_enable* u_egress.egress_busy*
-export ROOT_ENABLE_LAG = 20
+export ROOT_ENABLE_LAG = 0
 # SLVT clock buffers take about 13% off the insertion delay, which the timing
 # views add to every path into the root gate's enable.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL

@@ -166,8 +166,8 @@ set_clock_uncertainty -hold $::env(MEMORY_HOLD_UNCERTAINTY) $memory_clock_pins
 # The flip-flops that drive the root gate's enable stand beside the gate at
 # the clock entry, where the tree's leaves arrive early, while their inputs
 # come from across the die (det_ready, the frame control). Each gets clock
-# buffers of its own until its clock arrives the given lag after the
-# flip-flops' mean. The timing views time the enable as launched at about the
+# buffers of its own until its clock arrives no earlier than the given lag
+# after the flip-flops' mean. The timing views time the enable as launched at about the
 # latest arrival in the block whatever the flip-flop's own clock, so this
 # costs them nothing.
 set lag_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
