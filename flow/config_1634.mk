@@ -18,6 +18,8 @@ export POST_CTS_TCL = $(LAYOUT_DIR)/post_cts_1634.tcl
 # Setup margin that repair keeps at the root gate's enable, for the timing
 # views' later launch there.
 export ROOT_GATE_VIEW_MARGIN = 100
+# Bound that repair keeps on the paths from the ring's ack synchronizer.
+export RING_SYNC_PATH_BOUND = 650
 # The flip-flops beside the root gate, and how far after the flip-flops' mean
 # their clock arrives at least. Both are port registers, which must stay
 # within 30 ps of the ports' mean clock arrival.

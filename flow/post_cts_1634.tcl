@@ -207,6 +207,14 @@ foreach name $::env(ROOT_ENABLE_FLOPS) {
 set root_gate_clock [get_pins u_clkrst.u_gate_root.u_icg/CLK]
 set_clock_uncertainty -setup [expr {20 + $::env(ROOT_GATE_VIEW_MARGIN)}] $root_gate_clock
 
+# The views also time the ring's paths from the ack synchronizer, on the free
+# ring clock, as launched after their own clock (runs/grade_1634.rst), and
+# those paths into the 432 gated ring flip-flops are the ring's longest. Repair
+# keeps them inside the given bound, so that the ring's other paths set its
+# minimum period in the views as in flat timing. The sign-off reads the
+# constraints without this bound.
+set_max_delay $::env(RING_SYNC_PATH_BOUND) -ignore_clock_latency -from [get_pins {u_ring.u_ack_sync.q*/CLK}]
+
 # REPAIR
 # The memories' inputs need about 50 ps of hold at both corners, more than
 # one pass fixes beside the setup repair, so hold is repaired once more.
