@@ -319,7 +319,7 @@ equivalence-eco2: $(ECO2_RESULTS)/5_route.odb $(ECO2_SYNTH)/detpost.v
 # The routed picture adds the signal wires and names each macro by its store.
 .PHONY: images
 images: doc/images/detpost_placed.png doc/images/detpost_layout.png doc/images/detpost_congestion.png \
-  doc/images/detpost_eco2.png
+  doc/images/detpost_eco2.png doc/images/detpost_1634.png
 
 doc/images/detpost_placed.png: $(RESULTS)/6_final.gds flow/images.tcl
 	mkdir -p $(@D)
@@ -515,6 +515,14 @@ $(LAYOUT)/detpost_grade_placed.odb: $(GRADE_RESULTS)/3_place.odb
 $(LAYOUT)/detpost_grade_routed.odb: $(GRADE_RESULTS)/5_route.odb
 	cp $< $@
 
+# The grade's placement, with its SLVT cells marked.
+doc/images/detpost_1634.png: $(GRADE_RESULTS)/6_final.gds flow/grade_image.tcl
+	mkdir -p $(@D)
+	rm -f $(LAYOUT)/detpost_1634_full.png
+	DEF=$(abspath $(GRADE_RESULTS))/6_final.def PICTURE=$(abspath $(LAYOUT))/detpost_1634_full.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 flow/grade_image.tcl
+	convert $(LAYOUT)/detpost_1634_full.png -resize 1000x $@
+
 # The grade's hand-off views, beside those of the earlier releases.
 GRADE_VIEWS := $(BUILD)/views_1.3
 .PHONY: views-1.3
@@ -584,10 +592,12 @@ ci:
 	exit $$status
 
 # The own checks of each layout run first, since the sign-off replays their
-# faults on what they build. All always run, and the target fails at the end.
-# The sign-off runs without make's flags, which its fault replays would
-# otherwise inherit. Each release is signed off with its own configuration,
-# in two pairs side by side.
+# faults on what they build; the four layouts' checks go side by side. All
+# always run, and the target fails at the end. The sign-off runs without
+# make's flags, which its fault replays would otherwise inherit. Each release
+# is signed off with its own configuration, in two pairs side by side. They
+# need most of the machine's memory, so nothing large may run beside them:
+# with a CI run beside the pairs, one sign-off run was killed for lack of it.
 ECO_SIGNOFF_CONFIG := signoff/detpost_eco1.toml
 ECO_CHECKS := $(BUILD)/checks/$(ECO_VARIANT)
 ECO_ROUTED_DEF := $(LAYOUT)/detpost_eco1_routed.def
@@ -601,40 +611,45 @@ GRADE_SPEF := $(LAYOUT)/grade_check_route.spef
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 7
 # Two sign-off runs go side by side, each on half the cores.
+# Each step keeps going under the shell's -e, so that a failed run still
+# prints its log and its pair's second run still starts.
 signoff_run = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
-  > $(BUILD)/signoff_$(notdir $(basename $(1))).log 2>&1; status=$$?; cat $(BUILD)/signoff_$(notdir $(basename $(1))).log; (exit $$status)
+  > $(BUILD)/signoff_$(notdir $(basename $(1))).log 2>&1 && run=0 || run=$$?; \
+  cat $(BUILD)/signoff_$(notdir $(basename $(1))).log; (exit $$run)
 signoff: final views-1.0 $(LAYOUT)/detpost_routed.def $(LAYOUT)/detpost_placed.def check-route \
   eco-final views-1.1 $(ECO_ROUTED_DEF) check-route-eco eco2-final views $(ECO2_ROUTED_DEF) check-route-eco2 \
   grade-final views-1.3 $(GRADE_ROUTED_DEF) $(GRADE_PLACED_DEF) check-route-grade
-	status=0; rm -f $(BUILD)/signoff.failed; \
-	$(MAKE) checks check-floorplan CLOCK_SLOW_SPEF=$(LAYOUT)/check_route.spef CLOCK_FAST_SPEF=$(LAYOUT)/check_route.spef \
-	  POWER_SPEF=$(LAYOUT)/check_route.spef MODEL_VIEWS=$(BASE_VIEWS) || status=1; \
-	$(MAKE) slvt-share scan-shift reset-check-netlist idle-power clock-report check-model check-floorplan \
+	status=0; \
+	{ $(MAKE) checks check-floorplan CLOCK_SLOW_SPEF=$(LAYOUT)/check_route.spef CLOCK_FAST_SPEF=$(LAYOUT)/check_route.spef \
+	  POWER_SPEF=$(LAYOUT)/check_route.spef MODEL_VIEWS=$(BASE_VIEWS); } > $(BUILD)/checks_1.0.log 2>&1 & base=$$!; \
+	{ $(MAKE) slvt-share scan-shift reset-check-netlist idle-power clock-report check-model check-floorplan \
 	  CHECKS=$(ECO_CHECKS) SLVT_DESIGN=$(ECO_ROUTED_DEF) CLOCK_DESIGN=$(ECO_ROUTED_DEF) FLOORPLAN_DEF=$(ECO_ROUTED_DEF) \
 	  SCAN_DATABASE=$(ECO_RESULTS)/5_route.odb RESET_NETLIST=$(ECO_CHECKS)/scan/detpost_stitched.v \
 	  CLOCK_SLOW_SPEF=$(ECO_SPEF) CLOCK_FAST_SPEF=$(ECO_SPEF) POWER_SPEF=$(ECO_SPEF) MODEL_VIEWS=$(ECO_VIEWS) \
-	  MODEL_PERIOD_BOUND=1 || status=1; \
-	$(MAKE) reset-check slvt-share scan-shift reset-check-netlist idle-power clock-report check-model check-floorplan \
+	  MODEL_PERIOD_BOUND=1; } > $(BUILD)/checks_1.1.log 2>&1 & eco1=$$!; \
+	{ $(MAKE) reset-check slvt-share scan-shift reset-check-netlist idle-power clock-report check-model check-floorplan \
 	  equivalence-eco2 CHECKS=$(ECO2_CHECKS) RESET_RTL=$(ECO2_SOURCE)/rtl SLVT_DESIGN=$(ECO2_ROUTED_DEF) \
 	  CLOCK_DESIGN=$(ECO2_ROUTED_DEF) FLOORPLAN_DEF=$(ECO2_ROUTED_DEF) FLOORPLAN_CHAINS=$(ECO2_REPORTS)/scan_chains.txt \
 	  SCAN_DATABASE=$(ECO2_RESULTS)/5_route.odb SCAN_REPORT=$(ECO2_REPORTS)/scan_chains.txt \
 	  SCAN_LISTING=$(ECO2_RESULTS)/scan_chains.tsv RESET_NETLIST=$(ECO2_CHECKS)/scan/detpost_stitched.v \
 	  CLOCK_SLOW_SPEF=$(ECO2_SPEF) CLOCK_FAST_SPEF=$(ECO2_SPEF) POWER_SPEF=$(ECO2_SPEF) POWER_CONSTRAINTS=$(ECO2_FUNC_SDC) \
-	  MODEL_VIEWS=$(VIEWS) MODEL_PERIOD_BOUND=1 || status=1; \
-	$(MAKE) reset-check slvt-share scan-shift reset-check-netlist idle-power clock-report check-model check-floorplan \
+	  MODEL_VIEWS=$(VIEWS) MODEL_PERIOD_BOUND=1; } > $(BUILD)/checks_1.2.log 2>&1 & eco2=$$!; \
+	{ $(MAKE) reset-check slvt-share scan-shift reset-check-netlist idle-power clock-report check-model check-floorplan \
 	  equivalence-grade CHECKS=$(GRADE_CHECKS) RESET_RTL=$(GRADE_SOURCE)/rtl SLVT_DESIGN=$(GRADE_ROUTED_DEF) \
 	  CLOCK_DESIGN=$(GRADE_ROUTED_DEF) CLOCK_SDC=$(GRADE_FUNC_SDC) FLOORPLAN_DEF=$(GRADE_PLACED_DEF) \
 	  FLOORPLAN_CHAINS=$(GRADE_REPORTS)/scan_chains.txt SCAN_DATABASE=$(GRADE_RESULTS)/5_route.odb \
 	  SCAN_REPORT=$(GRADE_REPORTS)/scan_chains.txt SCAN_LISTING=$(GRADE_RESULTS)/scan_chains.tsv \
 	  RESET_NETLIST=$(GRADE_CHECKS)/scan/detpost_stitched.v CLOCK_SLOW_SPEF=$(GRADE_SPEF) CLOCK_FAST_SPEF=$(GRADE_SPEF) \
 	  POWER_SPEF=$(GRADE_SPEF) POWER_CONSTRAINTS=$(GRADE_FUNC_SDC) POWER_PERIOD_NS=$(GRADE_PERIOD_NS) \
-	  MODEL_VIEWS=$(GRADE_VIEWS) MODEL_PERIOD_BOUND=1 MODEL_CORE_PERIOD=612 || status=1; \
-	{ $(call signoff_run,$(SIGNOFF_CONFIG)) || touch $(BUILD)/signoff.failed; $(call signoff_run,$(ECO_SIGNOFF_CONFIG)) \
-	  || touch $(BUILD)/signoff.failed; } & \
-	{ $(call signoff_run,$(ECO2_SIGNOFF_CONFIG)) || touch $(BUILD)/signoff.failed; $(call signoff_run,$(GRADE_SIGNOFF_CONFIG)) \
-	  || touch $(BUILD)/signoff.failed; } & \
-	wait; \
-	if [ -e $(BUILD)/signoff.failed ]; then status=1; fi; \
+	  MODEL_VIEWS=$(GRADE_VIEWS) MODEL_PERIOD_BOUND=1 MODEL_CORE_PERIOD=612; } > $(BUILD)/checks_1.3.log 2>&1 & grade=$$!; \
+	for job in $$base $$eco1 $$eco2 $$grade; do wait $$job || status=1; done; \
+	cat $(BUILD)/checks_1.0.log $(BUILD)/checks_1.1.log $(BUILD)/checks_1.2.log $(BUILD)/checks_1.3.log; \
+	{ $(call signoff_run,$(SIGNOFF_CONFIG)) && first=0 || first=1; \
+	  $(call signoff_run,$(ECO_SIGNOFF_CONFIG)) && second=0 || second=1; exit $$((first | second)); } & pair_a=$$!; \
+	{ $(call signoff_run,$(ECO2_SIGNOFF_CONFIG)) && first=0 || first=1; \
+	  $(call signoff_run,$(GRADE_SIGNOFF_CONFIG)) && second=0 || second=1; exit $$((first | second)); } & pair_b=$$!; \
+	wait $$pair_a || status=1; \
+	wait $$pair_b || status=1; \
 	exit $$status
 
 clean:
