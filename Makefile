@@ -595,9 +595,9 @@ ci:
 # faults on what they build; the four layouts' checks go side by side. All
 # always run, and the target fails at the end. The sign-off runs without
 # make's flags, which its fault replays would otherwise inherit. Each release
-# is signed off with its own configuration, in two pairs side by side. They
-# need most of the machine's memory, so nothing large may run beside them:
-# with a CI run beside the pairs, one sign-off run was killed for lack of it.
+# is signed off with its own configuration, one run after another on every
+# core: two runs side by side took more than the machine's 47 GB, and one was
+# killed for lack of memory in each of two attempts.
 ECO_SIGNOFF_CONFIG := signoff/detpost_eco1.toml
 ECO_CHECKS := $(BUILD)/checks/$(ECO_VARIANT)
 ECO_ROUTED_DEF := $(LAYOUT)/detpost_eco1_routed.def
@@ -609,10 +609,8 @@ ECO2_SPEF := $(LAYOUT)/eco2_check_route.spef
 GRADE_CHECKS := $(BUILD)/checks/grade
 GRADE_SPEF := $(LAYOUT)/grade_check_route.spef
 SIGNOFF_ARGS ?=
-SIGNOFF_CORES ?= 7
-# Two sign-off runs go side by side, each on half the cores.
-# Each step keeps going under the shell's -e, so that a failed run still
-# prints its log and its pair's second run still starts.
+SIGNOFF_CORES ?= 14
+# A failed run still prints its log under the shell's -e.
 signoff_run = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(1) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
   > $(BUILD)/signoff_$(notdir $(basename $(1))).log 2>&1 && run=0 || run=$$?; \
   cat $(BUILD)/signoff_$(notdir $(basename $(1))).log; (exit $$run)
@@ -644,12 +642,10 @@ signoff: final views-1.0 $(LAYOUT)/detpost_routed.def $(LAYOUT)/detpost_placed.d
 	  MODEL_VIEWS=$(GRADE_VIEWS) MODEL_PERIOD_BOUND=1 MODEL_CORE_PERIOD=612; } > $(BUILD)/checks_1.3.log 2>&1 & grade=$$!; \
 	for job in $$base $$eco1 $$eco2 $$grade; do wait $$job || status=1; done; \
 	cat $(BUILD)/checks_1.0.log $(BUILD)/checks_1.1.log $(BUILD)/checks_1.2.log $(BUILD)/checks_1.3.log; \
-	{ $(call signoff_run,$(SIGNOFF_CONFIG)) && first=0 || first=1; \
-	  $(call signoff_run,$(ECO_SIGNOFF_CONFIG)) && second=0 || second=1; exit $$((first | second)); } & pair_a=$$!; \
-	{ $(call signoff_run,$(ECO2_SIGNOFF_CONFIG)) && first=0 || first=1; \
-	  $(call signoff_run,$(GRADE_SIGNOFF_CONFIG)) && second=0 || second=1; exit $$((first | second)); } & pair_b=$$!; \
-	wait $$pair_a || status=1; \
-	wait $$pair_b || status=1; \
+	$(call signoff_run,$(SIGNOFF_CONFIG)) || status=1; \
+	$(call signoff_run,$(ECO_SIGNOFF_CONFIG)) || status=1; \
+	$(call signoff_run,$(ECO2_SIGNOFF_CONFIG)) || status=1; \
+	$(call signoff_run,$(GRADE_SIGNOFF_CONFIG)) || status=1; \
 	exit $$status
 
 clean:
