@@ -128,3 +128,44 @@ F2        The records gave the sign-off's points left on  L     The README and t
 F3        The timing ECO script opened with a summary     L     The reason moved to the section it explains.    ``flow/eco_timing.tcl``
           paragraph.
 ========  ==============================================  ====  ==============================================  =================================================
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1.634 GHz grade, a new layout of the 1.2 function
+closed at 612 ps. Its plan was read against the requirements and the
+released records with the budgets worked again at 612 ps, and five cases
+failed (S1 to S5; the numbers restart for this release). Two findings
+(G1, G2) came from a reading of release 1.2.
+
+========  ==============================================  ====  ==============================================  =================================================
+id        failing case                                    sev   fix                                             covered by
+========  ==============================================  ====  ==============================================  =================================================
+S1        The timing views time every path into the       H     The enable comes from four flip-flops beside    ``make grade-view-period`` on the tree and
+          root gate's enable as launched at about the           the gate through one OR; the one that loads     ``make check-model`` with the bound at 612 ps
+          latest clock arrival in the block, against            the next value of the frame terms takes         on the grade's SS and FF views; the locked
+          the gate's own clock at the port. At 612 ps           exactly the edges of the gating table; the      gating bench on the grade's RTL at every edge
+          the 94 ps of logic behind ``u_rst_sync.q``            gate has its own copies of the request and      (``[[extra_bench]]`` of detpost_1634)
+          give a view of about 658 ps.                          reset synchronizers.
+S2        Shifted by 61 ps, decode products fall to       H     Operand copies for each half of the products    placed and routed timing by class in
+          -45.9 ps, the merge loop to -40.9 ps, IoU to          and a copy of ``cur`` for the hazard bank;      ``runs/grade_1634.rst``; the locked main bench
+          -45.5 ps; the in-place SLVT swap of 1.1 only          SLVT from synthesis and in every repair; the    on the grade's RTL and netlists; top-k goal
+          reached 639.0 ps.                                     merge loop keeps four cycles.
+S3        Memory reads have 285 ps fixed at 612 ps and    M     Memory clocks no later than the flip-flops'     memory clock report of the flow's tree stage;
+          lose what a late memory clock takes: +51.9 ps         mean, each on two buffers of its own from an    memory read class in the grade's worst paths;
+          at 673 ps is -9.1 ps at 612 ps.                       early branch.                                   memory hold at FF in the sign-off
+S4        Port budgets scaled to the period relax the     M     Limits keep 270 and 340 ps; ``det_ready``       the sign-off's port budgets at 270 and 340 ps;
+          stated 270 and 340 ps; even under 310 ps              loads two output slots' selects and flags       ``backpressure`` and the workload on the
+          ``det_ready`` into the egress has -13.4 ps.           only, and ``egress_busy`` is a flip-flop of     grade's RTL and netlists
+                                                                registered state.
+S5        The 1.2 workload runs at the bench's default    L     The grade's design file gives core_clk          the sign-off's power and IR on the grade;
+          673 ps, so power, idle power and IR would be          612 ps, so the bench and the workload run at    ``make idle-power`` with the grade's period
+          those of 1.485 GHz.                                   ``+period_ns=0.612``.
+G1        The README signed off 1.2 through its release   M     The make signoff of this release signs all      README; ``runs/release_1.3.rst``
+          run, because the make signoff of 89b8dfb              four configurations from one clean checkout,
+          failed the reset fault of detpost_eco2.               and the README takes its figures from it.
+G2        The functional ECO spaced its repeaters from    L     No ECO in this release. The rule for the next   ``runs/eco2_any_class.rst``
+          each connection's driver, not from the net's          ECO script is recorded; the released ECO
+          nearest load, which put two of them beside            stays as it is.
+          the column that gained a global-route edge.
+========  ==============================================  ====  ==============================================  =================================================

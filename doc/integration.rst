@@ -10,7 +10,12 @@ the top level what it needs to place, supply, clock and time the copies.
 Port behaviour, formats and the register map are in ``doc/interface.rst``
 (*detpost interface*), which we cite by section rather than repeat.
 
-This is release 1.2. Its layout is that of release 1.1 with the cells of
+This is release 1.3, which adds a second layout of the 1.2 function for
+the SoC's 1.634 GHz grade (*Speed grade 1.634 GHz*, below). Everything else
+in these notes is that of release 1.2 and holds for the grade unless that
+section says otherwise.
+
+Release 1.2's layout is that of release 1.1 with the cells of
 one new ring field added by a functional ECO (*Changes since release 1.1*,
 below), and release 1.1 is that of release 1.0 after a timing ECO that
 moved 17 cells to their SLVT twins (*Changes since release 1.0*). Figures
@@ -25,6 +30,55 @@ That run built the layout with the run buffers in two groups around the
 merge channel and ``core_clk`` in the middle of that channel
 (``doc/plan.rst``, *Floorplan*), and passed every check that applies
 (``build/signoff/detpost/report.json``, figures in ``runs/signoff.csv``).
+
+Speed grade 1.634 GHz (release 1.3)
+-----------------------------------
+
+Release 1.3 is a second layout of the 1.2 function, ``detpost_1634``,
+closed at 612 ps for the SoC's higher grade. It takes 1.2's place: the
+outline, pins, pin order, orientation rules, keep-out, supply straps and
+memories are those of 1.2, and its LEF is the same file byte for byte
+(``make views-1.3`` against ``make views``). Its function, register map and
+port cycles are those of 1.2 (``doc/interface.rst``, *Speed grade 1.634
+GHz*). What differs for the top is timing, clocking and power; the figures
+below come from the make signoff of 02:39 from a clean checkout of
+``0e67b67`` (``make check-model``, ``make clock-report`` and ``make
+idle-power`` on the grade's layout, and its sign-off run).
+
+=====================================  ====================  ====================
+figure                                 1.2 (673 ps)          1.3 (612 ps)
+=====================================  ====================  ====================
+core_clk minimum period, SS view       662.7 ps              595.3 ps
+core_clk minimum period, FF view       462.2 ps              408.8 ps
+core_clk mean arrival, SS / FF         326.4 / 193.3 ps      266.2 / 168.7 ps
+ring_clk mean arrival, SS / FF         172.5 / 106.3 ps      159.3 / 103.9 ps
+NPU inputs, setup at SS / hold at FF   62.8 / 42.1 ps        35.4 / 28.4 ps
+``det_ready``, setup / hold            41.9 / 33.1 ps        36.1 / 21.3 ps
+``npu_ready`` clock to output          556.3 / 280.2 ps      428.7 / 233.0 ps
+detection outputs clock to output      558.5 / 247.2 ps      469.1 / 212.0 ps
+ring inputs, setup / hold              4114.2 / 45.7 ps      4215.1 / 19.0 ps
+``ring_out`` clock to output           356.5 / 171.8 ps      320.2 / 162.5 ps
+flip-flops                             19,373                19,551
+standard-cell power, full load (TT)    35.317 mW             41.537 mW
+standard-cell power, idle (TT)         0.397 mW              0.802 mW
+=====================================  ====================  ====================
+
+* The grade's clock tree is built from SLVT buffers and is shallower, so
+  the mean arrival that the top balances its tree to is 60 ps earlier at
+  SS (the model check's flat figures of both layouts in the same make). The Liberty views carry the earliest and latest arrival on each clock
+  pin, as before.
+* The port budgets are the same picoseconds as in 1.2 (270 ps for the NPU,
+  340 ps for the detection output), so the block's own share of each port
+  is 61 ps shorter. The margins above are what the views leave on the
+  block's side with the budgets used exactly.
+* The detection outputs leave through one select gate after the output
+  slots' flip-flops, inside the same budget.
+* Scan chains 0 to 14 hold 1,245 or 1,246 flip-flops (chains 1, 4, 7, 10
+  and 13 invert) and chain 15 holds 866, from the grade's own chain report;
+  the scan ports are where 1.2 has them.
+* SRAM power for IR is 4.40, 2.75 and 3.30 mW a macro at one access a
+  612 ps cycle. The power and IR figures of the sign-off are those of the
+  workload at 612 ps.
 
 Changes since release 1.1
 -------------------------

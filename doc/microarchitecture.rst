@@ -225,3 +225,89 @@ active_any_class  u_ctrl    clk_core   ``stage_any_class`` at ``frame_start``
 A capture loads ``hold_any_class`` into ``chain[431]``. The crossing from
 ``hold_any_class`` to ``stage_any_class`` is qualified like the rest of
 the hold register and has the same one-period bound.
+
+Speed grade 1.634 GHz
+---------------------
+
+The grade ``detpost_1634`` has the function of release 1.2 and changes the
+RTL in three places, each for a path that does not fit 612 ps
+(``doc/plan.rst``, Speed grade at 1.634 GHz). The patch is
+``grade_1634/rtl.patch``; no cycle changes at any port.
+
+Root gate enable
+~~~~~~~~~~~~~~~~
+
+The root gate's enable is the OR of four flip-flops on ``clk_free`` beside
+the gate, with nothing else between them and the gate:
+
+================  ==========  =========  ====================================================
+register          unit        clock      value after an edge
+================  ==========  =========  ====================================================
+root_enable       u_clkrst    clk_free   ``in_valid | core_busy | ack | ~npu_ready`` after
+                                         the edge
+egress_busy       u_egress    clk_core   a record in the FIFO or a slot after the edge
+req_gate          u_ring      clk_free   second stage of ``u_req_sync_gate``, equal to
+                                         ``req_sync``
+rst_gates         u_clkrst    clk_free   inverted second stage of ``u_rst_sync_gates``,
+                                         equal to ``rst``
+================  ==========  =========  ====================================================
+
+``root_enable`` loads the next values of its terms. ``in_valid`` and
+``npu_ready`` are on ``clk_free`` and take their D inputs. ``core_busy``
+and ``ack`` are on ``clk_core`` behind the root gate itself, so each takes
+its D input only when the gate passes the edge (``root_pass``) and keeps
+its value otherwise. The enable during a cycle is therefore exactly the
+``root_en | rst`` of release 1.2 for that cycle, and the gate passes the
+same edges.
+
+The request and the reset each have a second two-flop synchronizer whose
+last stage serves the gate alone, since ``req_sync`` also loads the
+staging copy's enables and ``rst`` drives every synchronous reset. Both
+chains of a pair sample the same input at the same edges, so in the
+testbench they are equal at every cycle. In silicon a transition that
+falls inside a flip-flop's window can be resolved one edge apart by the
+two chains. The gate then opens or closes one edge early or late around a
+reset or a ring request, which the handshake and the synchronous resets
+tolerate, since both last several cycles. The unit gates (input, sort,
+merge, post) take ``rst_gates`` in place of ``rst`` as well. ``scan_en``
+stays out of ``root_pass``; it reaches only scan flip-flops and clock
+gates, and the block is reset after a shift.
+
+Detection output
+~~~~~~~~~~~~~~~~
+
+u_egress is a three-entry FIFO ahead of two output slots that alternate.
+The slot that ``fill_slot`` names takes the FIFO head whenever it is
+empty, from registered state alone. ``det_valid`` and ``det_last`` are the
+flags of the slot that ``port_select`` names, and ``det_data`` is its
+record, through one AND-OR after the flip-flops. ``det_ready`` loads only
+``port_select``, eight copies of it for the eight 16-bit groups of
+``det_data``, the slots' flags and ``egress_busy``: 23 flip-flops in the
+routed netlist, against 134 in release 1.2. A record taken at an edge clears its slot and moves the port to
+the other slot at that edge. Four records wait behind the port, as with
+the four-entry FIFO and output register of release 1.2, so NMS sees
+back-pressure on the same cycles.
+
+``egress_busy`` loads whether a record is left after the edge. Both cases
+(the record on the port taken or held) come from registered state, and
+``det_ready`` picks one just ahead of the flip-flop.
+
+Datapath copies
+~~~~~~~~~~~~~~~
+
+Each copy loads exactly what its original loads and drives part of the
+original's readers, so that no operand net carries the whole array.
+
+=======================================  ==========================================
+register                                 drives
+=======================================  ==========================================
+u_decode.anchor_w_9_low, _high           one half of the x half-size product each
+u_decode.anchor_h_9_low, _high           one half of the y half-size product each
+u_decode.u_area.width_14_low, _high      one half of the area product each
+u_decode.u_divider.quotient_high         the upper half of the scaled area
+                                         (``quotient`` keeps the lower half)
+u_nms.cur_hazard                         the four hazard units (``cur`` keeps the
+                                         main bank's select and the tail)
+=======================================  ==========================================
+
+The grade adds 178 registers to the 19,373 of release 1.2.

@@ -400,3 +400,139 @@ same allowance for scan, the frozen RTL's cells and the macros fill 55.8%
 of it. A later change to the RTL needs a reason
 from a report, a review finding or a failing test, and is recorded in
 ``runs/``.
+
+Speed grade at 1.634 GHz
+------------------------
+
+The SoC's higher grade clocks the vision subsystem at eleven times the
+148.5 MHz pixel clock, so it needs a detpost that closes ``core_clk`` at
+612 ps (``detpost_1634``). The grade is a second layout of the release 1.2
+function and takes the place of release 1.2: the outline, the pins, their
+order and the memories are the same. Its RTL is the 1.2 source with the
+grade's own patch (``grade_1634/rtl.patch``), and its constraints are in
+``grade_1634/constraints``. The run record is ``runs/grade_1634.rst``.
+
+Stage budget
+~~~~~~~~~~~~
+
+The clock is 612 ps at SS with the same uncertainty and OCV as before.
+
+======================================  ========
+item                                    ps
+======================================  ========
+period                                  612
+setup uncertainty                       20
+clock to output (SDFHx1, SS)            85
+setup of the capturing flop             25
+5% OCV on about 540 ps of path          27
+skew in the gated tree                  30
+logic left for one stage                about 425
+======================================  ========
+
+That is about 420 ps of logic a stage, 55 ps less than at 673 ps, before
+the OCV of the clock path that launch and capture do not share. Every
+class that had less than 61 ps of slack at 673 ps (``runs/timing_paths.rst``)
+fails unless something changes. We plan each class as below; the third
+column is the 673 ps slack shifted by the 61 ps.
+
+==========================  ============  ============  =================================================
+class                       at 673 ps     at 612 ps     change in the grade
+==========================  ============  ============  =================================================
+root gate's enable in the   view 662.7    view about    RTL: the enable from flip-flops beside the gate
+SS and FF timing views      ps (1.1)      658 ps        through one gate (S1)
+decode products             +15.1         -45.9         RTL: operand copies for each half of the
+                                                        products; SLVT from synthesis (S2)
+``det_ready`` into the      +17.6         -43.4         RTL: ``det_ready`` loads two output slots'
+egress                                                  selects and flags only (S4)
+IoU compare                 +15.5 (1.2)   -45.5         RTL: a copy of ``cur`` for the hazard bank;
+                                                        SLVT
+merge loop                  +20.1         -40.9         SLVT on the loop, four cycles as before
+memory read                 +51.9         -9.1          memory clocks no later than the flip-flops (S3)
+==========================  ============  ============  =================================================
+
+The in-place SLVT swap of release 1.1's first attempt took the flat
+minimum period only from 662.7 to 639.0 ps, so SLVT is open to synthesis
+and to every repair of the layout, where sizing and placement can use it.
+The merge loop keeps its bound of four cycles for five compare-exchange
+stages and the block select, which needs SLVT about 19% faster a stage
+than LVT.
+
+Port budgets
+~~~~~~~~~~~~
+
+The NPU ingress keeps 270 ps and the detection output 340 ps from the
+mean clock arrival at the port registers. What lies outside, the NPU's
+output buffer and the wire to the result writer, does not get shorter
+with the period, so the budgets stay in picoseconds and the block's own
+share of each port shrinks by the 61 ps. The ring stays at 5 ns and scan
+shift at 200 MHz. Every bound that the constraints tie to the core period
+takes 612 ps: the ring handshake's synchronizers, the hold-to-staging
+copy, the reset's first stages, and the scan inputs and outputs.
+
+SRAM power
+~~~~~~~~~~
+
+SRAM power for IR scales with the access rate at one access a cycle:
+4.40 mW a 256x256, 2.75 mW a 256x128 and 3.30 mW a 64x256 macro, the
+1.485 GHz figures times 673/612 rounded up, 45.8 mW for all 14. The
+workload runs at the grade's period, so power, idle power and IR are those
+of 1.634 GHz.
+
+SLVT by path class
+~~~~~~~~~~~~~~~~~~
+
+Synthesis reads LVT and SLVT and takes SLVT where a path needs it, with
+LVT kept wherever time allows. We expect SLVT on the decode products, the
+IoU compare, the merge loop and the paths into the root gate, about 15% of
+the cells from synthesis and under 25% after repair, inside the limit of
+28%.
+
+Clock tree and gating
+~~~~~~~~~~~~~~~~~~~~~
+
+The timing views time every path into the root gate's enable as launched
+at about the latest clock arrival in the block, whatever the launching
+flip-flop's own clock (``runs/eco1_timing.rst``), against the gate's own
+clock at the port. At 612 ps that leaves about 190 ps from the launching
+clock pin to the enable, for clock to output and the wire. The enable
+therefore comes from four flip-flops beside the gate through one OR:
+one that loads the value that ``in_valid``, the frame phase, ``ack`` and
+``npu_ready`` low have after the edge, the egress flag, and the gate's own
+copies of the request and reset synchronizers. The gating table above
+holds edge for edge (``doc/microarchitecture.rst``).
+
+* The tree is built from SLVT buffers, which take about 13% off the
+  insertion delay.
+* The two flip-flops beside the gate whose inputs cross the die (the
+  egress flag from ``det_ready``, the enable from the frame control) get a
+  clock buffer of their own, so that their clock arrives after the mean of
+  the flip-flops, although the tree's leaves at the clock entry arrive
+  early.
+* Every memory is clocked no later than the flip-flops' mean, through two
+  buffers of its own: one beside the driver of its feed, one at its clock
+  pin. The feed starts one level above the nearest leaf and moves up until
+  the memory's clock arrives in time. Hold at the memories' inputs gains
+  from the earlier clock. The memory reads' capture flip-flops stay behind
+  the run and bank selects, as in release 1.0, since the early clocks give
+  the class enough.
+
+Floorplan, grid and tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, macro placement, channels and power grid are those of release
+1.0, placed by the same scripts. The rest changes only where a report of
+the grade gave the reason (``runs/grade_1634.rst``):
+
+* Pins: the pin placer orders the NPU, detection and ring pins by the
+  netlist, and gave 489 pins of the grade other places than 1.2 (the
+  sign-off's frozen check). The grade's floorplan places every signal pin
+  where the final layout of 1.2 has it (``grade_1634/pins.tsv``).
+* The root enable's four flip-flops stand beside the root gate, and the
+  egress flag leaves the egress region (the views' period on the tree,
+  ``make grade-view-period``).
+* The tree uses SLVT buffers, and the memories hang on early branches of
+  their own (the memory clock report of the first trial, 128 to 484 ps
+  against 386 to 414 ps for the flip-flops).
+* Repair keeps 100 ps more setup at the root gate, the views' later launch
+  there, and keeps the ring's paths from its ack synchronizer within
+  650 ps, which the views also time late (the model check on ``ring_clk``).

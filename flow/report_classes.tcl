@@ -5,7 +5,12 @@ read_db $::env(DATABASE)
 source [file join [file dirname [info script]] views_libs.tcl]
 read_corner_liberty ss
 source $::env(SET_RC)
-estimate_parasitics -placement
+# After global routing the estimate follows the routes' guides.
+if {[info exists ::env(GLOBAL_ROUTED)] && $::env(GLOBAL_ROUTED)} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 set ::clock_tree_built [expr {[info exists ::env(TREE_BUILT)] && $::env(TREE_BUILT)}]
 read_sdc $::env(SDC)
 

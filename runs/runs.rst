@@ -33,6 +33,14 @@ run                                stage         WNS        TNS        hold     
 `eco2_any_class.rst`_ 4            function ECO  +10.3 ps   0          +8.7 ps   25 (24)   0    \-
 ``make signoff`` 1.2 (17:46)       sign-off      +10.3 ps   0          +8.7 ps   25        0    15,755 um2
 `release_1.2.rst`_ (18:26)          sign-off      +10.3 ps   0          +8.7 ps   25        0    15,755 um2
+`grade_1634.rst`_ T0               GDS           +13.0 ps   0          +5.8 ps   83        0    \-
+`grade_1634.rst`_ T0d              GDS           +10.7 ps   0          +8.9 ps   54        0    \-
+`grade_1634.rst`_ G1               GDS, views    +11.2 ps   0          +6.7 ps   \-        0    \-
+`grade_1634.rst`_ G6               GDS, views    +11.6 ps   0          +5.1 ps   23        0    15,843 um2
+`grade_1634.rst`_ G7               GDS           +10.2 ps   0          +5.0 ps   29        0    \-
+`grade_1634.rst`_ G8               GDS           -3.0 ps    \-         +5.1 ps   25        0    \-
+`grade_1634.rst`_ G9               GDS, views    +13.9 ps   0          +5.2 ps   52        0    \-
+`grade_1634.rst`_ G10              GDS, views    +14.3 ps   0          +5.1 ps   58        0    \-
 =================================  ============  =========  =========  ========  ========  ===  ==========
 
 The runs A to P of ``floorplan_congestion.rst`` moved the run buffers
@@ -77,6 +85,13 @@ wrong file (``eco2_any_class.rst``), and the release run in
 ``release_1.2.rst`` passed on the same build after the script was fixed.
 All three gave +15.1 ps setup and +8.6 ps hold.
 
+The rows of ``grade_1634.rst`` are full runs of the 1.634 GHz grade's
+flow at 612 ps, from synthesis to the final stage, with the flow's route
+check after the hold ECO. T0 laid out the 1.2 RTL with the scripts of 1.0,
+T0d added the memory clock rule, and G1 to G10 laid out the grade's RTL as
+it and the flow changed; the record says what each run decided. G10 is the
+released flow.
+
 The run of 19:25 repeated that of 18:59 after a change to the comments of the
 constraints, and gave the same figures. The run of 18:36 was timed only by its
 own ECO, on the flow's constraints and before the route check read the SPEF
@@ -94,4 +109,5 @@ registers, which the route check does not cover.
 .. _eco1_timing.rst: eco1_timing.rst
 .. _release_1.1.rst: release_1.1.rst
 .. _eco2_any_class.rst: eco2_any_class.rst
+.. _grade_1634.rst: grade_1634.rst
 .. _release_1.2.rst: release_1.2.rst
