@@ -20,6 +20,27 @@ detpost,synth_cells,83078
 detpost,timed_endpoints,81914
 detpost,topk_cycles_times_width,35472
 detpost,wire_length_um,852859
+detpost_1634,bench_busy_end_ns,54272
+detpost_1634,bench_idle_end_ns,75277
+detpost_1634,bench_ingress_stall_cycles,0
+detpost_1634,bench_nms_excess_cycles,-59
+detpost_1634,bench_sort_width,16
+detpost_1634,bench_survivors,4096
+detpost_1634,bench_topk_cycles,2217
+detpost_1634,cell_area_um2,15510.2
+detpost_1634,core_area_um2,69013.6
+detpost_1634,die_area_um2,71439.7
+detpost_1634,excepted_endpoints,1804
+detpost_1634,exceptions,22
+detpost_1634,hold_slack_ns,0.004542
+detpost_1634,max_delays_ns,0.612
+detpost_1634,period_ns,0.612
+detpost_1634,power_mw,105.371
+detpost_1634,setup_slack_ns,0.009293
+detpost_1634,synth_cells,82944
+detpost_1634,timed_endpoints,82638
+detpost_1634,topk_cycles_times_width,35472
+detpost_1634,wire_length_um,867719
 detpost_eco1,bench_busy_end_ns,58364
 detpost_eco1,bench_idle_end_ns,79369
 detpost_eco1,bench_ingress_stall_cycles,0
