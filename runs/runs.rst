@@ -41,6 +41,8 @@ run                                stage         WNS        TNS        hold     
 `grade_1634.rst`_ G8               GDS           -3.0 ps    \-         +5.1 ps   25        0    \-
 `grade_1634.rst`_ G9               GDS, views    +13.9 ps   0          +5.2 ps   52        0    \-
 `grade_1634.rst`_ G10              GDS, views    +14.3 ps   0          +5.1 ps   58        0    \-
+``make signoff`` 1.3 (04:25)       sign-off      +14.3 ps   0          +5.1 ps   58        0    15,510 um2
+`release_1.3.rst`_ (04:50)         sign-off      +14.3 ps   0          +5.1 ps   58        0    15,510 um2
 =================================  ============  =========  =========  ========  ========  ===  ==========
 
 The runs A to P of ``floorplan_congestion.rst`` moved the run buffers
@@ -90,7 +92,10 @@ flow at 612 ps, from synthesis to the final stage, with the flow's route
 check after the hold ECO. T0 laid out the 1.2 RTL with the scripts of 1.0,
 T0d added the memory clock rule, and G1 to G10 laid out the grade's RTL as
 it and the flow changed; the record says what each run decided. G10 is the
-released flow.
+released flow. ``make signoff`` of 0e67b67 rebuilt it from a clean checkout
+beside 1.0, 1.1 and 1.2 and signed off all four; its row gives the route
+check of the grade's layout, and ``release_1.3.rst`` the release run on the
+same build.
 
 The run of 19:25 repeated that of 18:59 after a change to the comments of the
 constraints, and gave the same figures. The run of 18:36 was timed only by its
@@ -110,4 +115,5 @@ registers, which the route check does not cover.
 .. _release_1.1.rst: release_1.1.rst
 .. _eco2_any_class.rst: eco2_any_class.rst
 .. _grade_1634.rst: grade_1634.rst
+.. _release_1.3.rst: release_1.3.rst
 .. _release_1.2.rst: release_1.2.rst
