@@ -24,8 +24,10 @@ EQUIVALENCE := eqcheck
 prove = $(EQUIVALENCE) --config $(1)
 # $(call equivalence_job,DIR[,STAGES]): the job for the routed netlist in
 # DIR/inputs, scan held off, both clocks listed, the synthesis stages as hints
+# Every flavour, since the leakage ECO leaves RVT cells in the netlist.
 EQUIVALENCE_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* \
-  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) $(MEMORY_LIBS)
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib* \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)) $(MEMORY_LIBS)
 define equivalence_job
 cp -r $(or $(2),$(SYNTH)/stages) $(1)/inputs/stages
 { echo "input_paths:"; \
