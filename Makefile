@@ -564,6 +564,84 @@ equivalence-grade: $(GRADE_RESULTS)/5_route.odb $(GRADE_SYNTH)/detpost.v
 	$(call equivalence_job,$(EQUIVALENCE_GRADE_DIR),$(GRADE_SYNTH)/stages)
 	cd "$$(realpath $(EQUIVALENCE_GRADE_DIR))" && $(call prove,job.yaml)
 
+# LEAKAGE ECO
+# Release 1.4 gives back the grade's leakage by swapping cells to a slower
+# flavour in place on its routed database, which stays as it is
+# (runs/leakage_1634.rst). Only implants change, so the routes and the
+# grade's extraction stand, and the finish writes the GDS anew.
+LEAKAGE_VARIANT := grade1634_eco1
+LEAKAGE_RESULTS := $(LAYOUT)/results/asap7/detpost/$(LEAKAGE_VARIANT)
+LEAKAGE_REPORTS := $(LAYOUT)/reports/asap7/detpost/$(LEAKAGE_VARIANT)
+LEAKAGE_LOGS := $(LAYOUT)/logs/asap7/detpost/$(LEAKAGE_VARIANT)
+LEAKAGE_FILES := flow/eco_leakage.tcl flow/set_rc.tcl $(GRADE_FUNC_SDC)
+# Margins of the sign-off plus the 5 ps by which the flow's extraction read
+# the grade better, the estimated loss of one swap at SS, and the rounds.
+LEAKAGE_SETTINGS := SETUP_MARGIN=15 HOLD_MARGIN=5 SLACK_TOLERANCE=0.02 SLVT_LOSS=8 RVT_LOSS=15 \
+  ROUND_DEPTHS='12 6 3 2 1' BATCH_SIZE=4000
+LEAKAGE_CORES ?= 8
+ORFS_LEAKAGE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(SETUP))/flow/config_1634_eco1.mk \
+  WORK_HOME=$(abspath $(LAYOUT)) FLOW_VARIANT=$(LEAKAGE_VARIANT) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(LEAKAGE_CORES) \
+  SYNTH_NETLIST_FILES=$(abspath $(GRADE_RESULTS))/1_2_yosys.v \
+  -o $(abspath $(LEAKAGE_RESULTS))/5_route.odb -o $(abspath $(LEAKAGE_RESULTS))/5_route.sdc
+$(eval $(call stamp,leakage,$(LEAKAGE_FILES),$(LEAKAGE_SETTINGS)))
+
+.PHONY: leakage-eco leakage-final leakage-report
+leakage-eco: $(LEAKAGE_RESULTS)/5_route.odb
+leakage-final: $(LEAKAGE_RESULTS)/6_final.gds
+
+$(LEAKAGE_RESULTS)/5_route.odb: $(GRADE_RESULTS)/5_route.odb $(STAMPS)/leakage
+	rm -rf $(LEAKAGE_RESULTS) $(LEAKAGE_REPORTS) $(LEAKAGE_LOGS)
+	mkdir -p $(LEAKAGE_RESULTS) $(LEAKAGE_REPORTS) $(LEAKAGE_LOGS)
+	cp $(GRADE_RESULTS)/5_route.sdc $(GRADE_RESULTS)/5_route.spef $(LEAKAGE_RESULTS)/
+	cp $(GRADE_REPORTS)/5_route_drc.rpt $(GRADE_REPORTS)/scan_chains.txt $(LEAKAGE_REPORTS)/
+	cp $(GRADE_RESULTS)/scan_chains.tsv $(LEAKAGE_RESULTS)/
+	DATABASE=$(abspath $<) OUTPUT=$(abspath $@) SDC=$(abspath $(GRADE_FUNC_SDC)) SPEF=$(abspath $(GRADE_RESULTS))/5_route.spef \
+	  REPORTS=$(abspath $(LEAKAGE_REPORTS)) NUM_CORES=$(LEAKAGE_CORES) PLATFORM_DIR=$(PLATFORM_DIR) SET_RC=$(abspath flow/set_rc.tcl) \
+	  ROOT_GATE=$(ECO_ROOT_GATE) ROOT_ENABLE_FLOPS='u_clkrst.root_enable* u_egress.egress_busy*' $(LEAKAGE_SETTINGS) \
+	  $(call router_script,flow/eco_leakage.tcl) 2>&1 | tee $(LEAKAGE_LOGS)/5_5_eco_leakage.log
+
+$(LEAKAGE_RESULTS)/6_final.gds: $(LEAKAGE_RESULTS)/5_route.odb \
+  $(addprefix $(SETUP)/,flow/config.mk flow/config_1634.mk flow/config_1634_eco1.mk flow/set_rc.tcl)
+	rm -f $(LEAKAGE_RESULTS)/6_*
+	$(ORFS_LEAKAGE) finish
+
+LEAKAGE_ROUTED_DEF := $(LAYOUT)/detpost_leakage_routed.def
+$(LAYOUT)/detpost_leakage_routed.odb: $(LEAKAGE_RESULTS)/5_route.odb
+	cp $< $@
+
+# Standard-cell leakage of the grade and of the ECO, one corner a session.
+LEAKAGE_FIGURES := $(BUILD)/leakage
+leakage-report: $(GRADE_RESULTS)/6_final.gds $(LEAKAGE_RESULTS)/6_final.gds
+	mkdir -p $(LEAKAGE_FIGURES)
+	for layout in grade1634 $(LEAKAGE_VARIANT); do for corner in SS TT; do \
+	  CORNER=$$corner DATABASE=$(abspath $(LAYOUT))/results/asap7/detpost/$$layout/6_final.odb SDC=$(abspath $(GRADE_FUNC_SDC)) \
+	    OUTPUT=$(abspath $(LEAKAGE_FIGURES))/$${layout}_$$corner.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call router_script,flow/report_leakage.tcl) > $(LEAKAGE_FIGURES)/$${layout}_$$corner.log 2>&1 \
+	    || { tail -5 $(LEAKAGE_FIGURES)/$${layout}_$$corner.log; exit 1; }; \
+	  grep 'FLW-1022' $(LEAKAGE_FIGURES)/$${layout}_$$corner.log; \
+	done; done
+	python3 scripts/leakage_ratio.py $(LEAKAGE_FIGURES)/grade1634_SS.tsv $(LEAKAGE_FIGURES)/$(LEAKAGE_VARIANT)_SS.tsv \
+	  $(LEAKAGE_FIGURES)/grade1634_TT.tsv $(LEAKAGE_FIGURES)/$(LEAKAGE_VARIANT)_TT.tsv --limit 60
+
+LEAKAGE_VIEWS := $(BUILD)/views_1.4
+.PHONY: views-1.4 check-route-leakage equivalence-leakage
+views-1.4: $(call view_files,$(LEAKAGE_VIEWS))
+$(eval $(call view_rules,$(LEAKAGE_VIEWS),$(LEAKAGE_RESULTS)/5_route.odb,$(LEAKAGE_RESULTS)/6_final.gds,grade_1634/constraints))
+
+LEAKAGE_SPEF := $(LAYOUT)/leakage_check_route.spef
+check-route-leakage: $(LEAKAGE_RESULTS)/5_route.odb
+	DATABASE=$(abspath $<) PENDING=signoff/pending REPORTS=$(abspath $(LEAKAGE_REPORTS)) SDC=$(GRADE_FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SPEF=$(abspath $(LEAKAGE_SPEF)) $(call router_script,flow/check_route.tcl) | tee $(LAYOUT)/leakage_check_route.log
+
+EQUIVALENCE_LEAKAGE_DIR := $(BUILD)/equivalence_leakage
+equivalence-leakage: $(LEAKAGE_RESULTS)/5_route.odb $(GRADE_SYNTH)/detpost.v
+	rm -rf $(EQUIVALENCE_LEAKAGE_DIR) && mkdir -p $(EQUIVALENCE_LEAKAGE_DIR)/inputs
+	DATABASE=$(abspath $<) NETLIST=$(abspath $(EQUIVALENCE_LEAKAGE_DIR))/inputs/routed.v REMOVE_PORTS=scan_out \
+	  $(call router_script,flow/write_netlist.tcl)
+	$(call reference,$(EQUIVALENCE_LEAKAGE_DIR)/inputs/reference.v,$(GRADE_RTL))
+	$(call equivalence_job,$(EQUIVALENCE_LEAKAGE_DIR),$(GRADE_SYNTH)/stages)
+	cd "$$(realpath $(EQUIVALENCE_LEAKAGE_DIR))" && $(call prove,job.yaml)
+
 # SIGN-OFF
 .PHONY: ci signoff clean
 # CI runs every check even after one fails, and fails at the end.
@@ -608,6 +686,8 @@ ECO2_ROUTED_DEF := $(LAYOUT)/detpost_eco2_routed.def
 ECO2_SPEF := $(LAYOUT)/eco2_check_route.spef
 GRADE_CHECKS := $(BUILD)/checks/grade
 GRADE_SPEF := $(LAYOUT)/grade_check_route.spef
+LEAKAGE_CHECKS := $(BUILD)/checks/leakage
+LEAKAGE_SIGNOFF_CONFIG := signoff/detpost_1634_eco1.toml
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 14
 # A failed run still prints its log under the shell's -e.
@@ -616,7 +696,8 @@ signoff_run = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(1) -j $(SIGN
   cat $(BUILD)/signoff_$(notdir $(basename $(1))).log; (exit $$run)
 signoff: final views-1.0 $(LAYOUT)/detpost_routed.def $(LAYOUT)/detpost_placed.def check-route \
   eco-final views-1.1 $(ECO_ROUTED_DEF) check-route-eco eco2-final views $(ECO2_ROUTED_DEF) check-route-eco2 \
-  grade-final views-1.3 $(GRADE_ROUTED_DEF) $(GRADE_PLACED_DEF) check-route-grade
+  grade-final views-1.3 $(GRADE_ROUTED_DEF) $(GRADE_PLACED_DEF) check-route-grade \
+  leakage-final views-1.4 $(LEAKAGE_ROUTED_DEF) check-route-leakage
 	status=0; \
 	{ $(MAKE) checks check-floorplan CLOCK_SLOW_SPEF=$(LAYOUT)/check_route.spef CLOCK_FAST_SPEF=$(LAYOUT)/check_route.spef \
 	  POWER_SPEF=$(LAYOUT)/check_route.spef MODEL_VIEWS=$(BASE_VIEWS); } > $(BUILD)/checks_1.0.log 2>&1 & base=$$!; \
@@ -640,12 +721,21 @@ signoff: final views-1.0 $(LAYOUT)/detpost_routed.def $(LAYOUT)/detpost_placed.d
 	  RESET_NETLIST=$(GRADE_CHECKS)/scan/detpost_stitched.v CLOCK_SLOW_SPEF=$(GRADE_SPEF) CLOCK_FAST_SPEF=$(GRADE_SPEF) \
 	  POWER_SPEF=$(GRADE_SPEF) POWER_CONSTRAINTS=$(GRADE_FUNC_SDC) POWER_PERIOD_NS=$(GRADE_PERIOD_NS) \
 	  MODEL_VIEWS=$(GRADE_VIEWS) MODEL_PERIOD_BOUND=1 MODEL_CORE_PERIOD=612; } > $(BUILD)/checks_1.3.log 2>&1 & grade=$$!; \
-	for job in $$base $$eco1 $$eco2 $$grade; do wait $$job || status=1; done; \
-	cat $(BUILD)/checks_1.0.log $(BUILD)/checks_1.1.log $(BUILD)/checks_1.2.log $(BUILD)/checks_1.3.log; \
+	{ $(MAKE) slvt-share scan-shift reset-check-netlist idle-power clock-report check-model check-floorplan \
+	  equivalence-leakage leakage-report CHECKS=$(LEAKAGE_CHECKS) SLVT_DESIGN=$(LEAKAGE_ROUTED_DEF) \
+	  CLOCK_DESIGN=$(LEAKAGE_ROUTED_DEF) CLOCK_SDC=$(GRADE_FUNC_SDC) FLOORPLAN_DEF=$(LEAKAGE_ROUTED_DEF) \
+	  FLOORPLAN_CHAINS=$(LEAKAGE_REPORTS)/scan_chains.txt SCAN_DATABASE=$(LEAKAGE_RESULTS)/5_route.odb \
+	  SCAN_REPORT=$(LEAKAGE_REPORTS)/scan_chains.txt SCAN_LISTING=$(LEAKAGE_RESULTS)/scan_chains.tsv \
+	  RESET_NETLIST=$(LEAKAGE_CHECKS)/scan/detpost_stitched.v CLOCK_SLOW_SPEF=$(LEAKAGE_SPEF) CLOCK_FAST_SPEF=$(LEAKAGE_SPEF) \
+	  POWER_SPEF=$(LEAKAGE_SPEF) POWER_CONSTRAINTS=$(GRADE_FUNC_SDC) POWER_PERIOD_NS=$(GRADE_PERIOD_NS) \
+	  MODEL_VIEWS=$(LEAKAGE_VIEWS) MODEL_PERIOD_BOUND=1 MODEL_CORE_PERIOD=612; } > $(BUILD)/checks_1.4.log 2>&1 & leakage=$$!; \
+	for job in $$base $$eco1 $$eco2 $$grade $$leakage; do wait $$job || status=1; done; \
+	cat $(BUILD)/checks_1.0.log $(BUILD)/checks_1.1.log $(BUILD)/checks_1.2.log $(BUILD)/checks_1.3.log $(BUILD)/checks_1.4.log; \
 	$(call signoff_run,$(SIGNOFF_CONFIG)) || status=1; \
 	$(call signoff_run,$(ECO_SIGNOFF_CONFIG)) || status=1; \
 	$(call signoff_run,$(ECO2_SIGNOFF_CONFIG)) || status=1; \
 	$(call signoff_run,$(GRADE_SIGNOFF_CONFIG)) || status=1; \
+	$(call signoff_run,$(LEAKAGE_SIGNOFF_CONFIG)) || status=1; \
 	exit $$status
 
 clean:

@@ -21,10 +21,13 @@ if {[file exists $::env(PENDING)]} {
 set platform $::env(PLATFORM_DIR)
 read_db $::env(DATABASE)
 define_corners slow fast
+# Every flavour, one Liberty file a group, so that a swapped cell never lacks
+# its timing arcs.
 foreach {corner suffix} {slow SS fast FF} {
-  foreach flavour {LVT SLVT} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${suffix}_nldm_2*.lib*] {
-      read_liberty -corner $corner $lib
+  foreach flavour {LVT SLVT RVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+        SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $suffix]
     }
   }
   foreach memory {fakeram7_256x256 fakeram_256x128 fakeram7_64x256} {
@@ -59,6 +62,18 @@ foreach query {get_ports get_pins get_cells get_clocks get_nets} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 verdict [expr {$unmatched == 0}] constraints "every constraint matches ($unmatched queries found nothing)"
+
+# LIBERTY
+set block [ord::get_db_block]
+set missing 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ni {CORE BLOCK}} continue
+  if {[get_lib_cells -quiet -of_objects [get_cells -quiet [$inst getName]]] eq ""} {
+    incr missing
+    if {$missing <= 10} { puts "no Liberty cell: [$inst getName] [[$inst getMaster] getName]" }
+  }
+}
+verdict [expr {$missing == 0}] liberty "every cell and macro has a Liberty cell ($missing without)"
 
 # ENDPOINTS
 set report [file join $::env(REPORTS) check_setup.txt]
