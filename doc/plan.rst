@@ -536,3 +536,46 @@ the grade gave the reason (``runs/grade_1634.rst``):
 * Repair keeps 100 ps more setup at the root gate, the views' later launch
   there, and keeps the ring's paths from its ack synchronizer within
   650 ps, which the views also time late (the model check on ``ring_clk``).
+
+Leakage recovery at 1.634 GHz
+-----------------------------
+
+The grade took SLVT wherever a path asked for it, and most of its ends kept
+far more slack than they needed. Release 1.4 swaps its cells to a slower
+flavour in place on the routed database. The flavours share footprint, pins
+and metal, so only the implants and the GDS change.
+
+We take the figure as the timer's leakage of the standard cells alone, at SS
+and at TT, on each final database with the same script (``make
+leakage-report``). The sign-off's leakage figure includes the memories,
+1.80 mW of the total at either corner, so it is recorded but cannot judge the
+target. Before the ECO the standard cells leaked 2.75 mW at SS, 1.94 mW of it
+in SLVT cells, and 0.40 mW at TT.
+
+==============  ===========  ===========
+group at SS     1.3 (mW)     share
+==============  ===========  ===========
+sequential      1.15         42%
+combinational   1.42         52%
+clock           0.18         6%
+==============  ===========  ===========
+
+The swap policy:
+
+* An end keeps the lesser of its slack before the ECO and 15 ps of setup on
+  the flow's extraction, which read the grade 5 ps better than the sign-off,
+  so that the sign-off keeps the lesser of 10 ps and the 1.3 slack. Hold keeps
+  the lesser of its slack and 5 ps. Scan enable is held off, as at sign-off.
+* SLVT to LVT goes first, since it saves about ten times more leakage for each
+  picosecond lost than LVT to RVT. Cells with the most slack go first, in
+  rounds, the largest saving first within a round.
+* The clock tree, clock gates, memories, non-scan flip-flops and the paths
+  into the root enable flip-flops and on to the root gate keep their flavour.
+  The timing views time those paths as launched at the latest clock arrival.
+* Every batch is timed in full at SS and FF, and a batch that breaks a margin
+  is undone by the cell.
+
+The trial without flip-flops reached 63.6% of the grade's figure at SS, since
+the 3,699 SLVT scan flip-flops held most of the sequential group. With scan
+flip-flops swapped as well, the ECO reached 37.9% at SS and 35.6% at TT
+(``runs/leakage_1634.rst``).
