@@ -169,3 +169,33 @@ G2        The functional ECO spaced its repeaters from    L     No ECO in this r
           nearest load, which put two of them beside            stays as it is.
           the column that gained a global-route edge.
 ========  ==============================================  ====  ==============================================  =================================================
+
+Release 1.4
+-----------
+
+The review of the leakage recovery plan and one finding on the grade of 1.3.
+
+========  ==============================================  ====  ==============================================  =================================================
+id        failing case                                    sev   fix                                             covered by
+========  ==============================================  ====  ==============================================  =================================================
+L1        The 60% target sits near the most the swap can  H     A timing-only trial first, with its histogram   the trial and attempts in runs/leakage_1634.rst;
+          give, since SLVT held most of the grade's             and leakage at SS and TT; further attempts      make leakage-report on both databases
+          leakage and the merge loop can give back              differ in kind (RVT phase, scan flip-flops).
+          little of what SLVT gave it.
+L2        RVT was read nowhere in the flow. An RVT cell   H     The ECO, route check, equivalence step and the  make check-route-leakage; make equivalence-
+          without Liberty has no arcs and passes any            finish read RVT; a batch stops on a cell        leakage; the sign-off's timing, frozen and DRC
+          margin, and the GDS merge stops on it.                without Liberty or a short count of changed     checks
+                                                                masters; the route check fails on a cell
+                                                                without Liberty.
+L3        A 10 ps margin on the flow's timer is no        M     Each end keeps the lesser of its slack and 15   signoff run on detpost_1634_eco1 (timing); the
+          margin at sign-off, which read the grade 5 ps         ps on the flow's extraction, with scan enable   slack histogram before and after
+          worse.                                                held off as at sign-off.
+L4        Leakage summed over Liberty states overstates   M     The figure is the timer's leakage of the        make leakage-report; the sign-off's figure beside
+          each cell, and the sign-off's figure counts           standard cells alone at SS and TT, by one       it in the README
+          the memories.                                         script on both releases.
+K1        A core_rst_n pulse shorter than a core period   M     doc/interface.rst and doc/integration.rst give  grade_1634/tb directed bench (see the README for
+          can be resolved as asserted by the logic's            a minimum reset low time; a directed testbench  its state)
+          synchronizer and not by the root gate's copy,         makes each synchronizer pair resolve one edge
+          so free-clock registers reset and gated ones          apart.
+          do not.
+========  ==============================================  ====  ==============================================  =================================================
