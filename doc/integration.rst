@@ -525,3 +525,18 @@ Open points
   figures in the LEF.
 * The views hold the functional mode only. Shift-mode timing at the top
   needs the netlist, the SPEF and ``detpost_shift.sdc``.
+
+Release 1.4
+-----------
+
+``detpost_1634_eco1`` takes the place of ``detpost_1634``. Its LEF is byte
+for byte that of 1.3, and pins, pin order, outline, placement and every
+metal and via layer are unchanged (the sign-off's frozen check). What the top
+sees change:
+
+* The GDS holds RVT implants for 73,553 cells and fewer SLVT implants.
+* The Liberty views: core_clk's minimum period is 600.4 ps at SS and
+  425.2 ps at FF (1.3: 595.3 and 408.8 ps), and the cells' leakage at SS is
+  1.04 mW against 2.75 mW.
+* The netlist names RVT masters, so the top's timing and power runs must read
+  the kit's RVT Liberty as well.

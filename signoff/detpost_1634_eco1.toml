@@ -56,7 +56,7 @@ figure = "ir_drop_pct"
 max = 2.0
 
 [[goal]]
-figure = "leakage_mw"
+figure = "leakage_power_mw"
 
 # FAULTS
 # The faults of detpost_1634, each run on a damaged copy of the ECO's own
@@ -77,7 +77,7 @@ needs = ["build/flow/detpost_leakage_routed.def"]
 
 [[fault]]
 name = "scan_in_on_data"
-build = "python3 tests/faults/scan_si_on_d.py build/checks/leakage/scan/detpost_stitched.v"
+build = "python3 tests/faults/scan_si_on_d.py build/checks/leakage/scan/detpost_stitched.v build/flow/results/asap7/detpost/grade1634_eco1/scan_chains.tsv"
 command = "make scan-shift CHECKS=build/checks/leakage SCAN_NETLIST=build/checks/leakage/scan/detpost_stitched.v SCAN_REPORT=build/flow/reports/asap7/detpost/grade1634_eco1/scan_chains.txt SCAN_LISTING=build/flow/results/asap7/detpost/grade1634_eco1/scan_chains.tsv"
 says = "scan_shift: FAIL SCAN FAIL 1 of 16 chains"
 needs = ["build/checks/leakage/scan/detpost_stitched.v", "build/flow/reports/asap7/detpost/grade1634_eco1/scan_chains.txt", "build/flow/results/asap7/detpost/grade1634_eco1/scan_chains.tsv"]

@@ -3,8 +3,10 @@ import re
 
 from planted import argument, built_file, fail, replace
 
-listing = built_file("build/flow/results/asap7/detpost/base/scan_chains.tsv")
+import sys
+
 path = built_file(argument("build/checks/scan/detpost_stitched.v"))
+listing = built_file(sys.argv[2] if len(sys.argv) > 2 else "build/flow/results/asap7/detpost/base/scan_chains.tsv")
 
 # The middle flop of chain 3 takes its scan input from its own D net.
 chain = [line.split("\t")[1] for line in listing.read_text().splitlines() if line.startswith("3\t")]

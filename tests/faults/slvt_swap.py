@@ -22,8 +22,8 @@ def swap(match):
     return f"{match.group(1)}{match.group(2)}_ASAP7_75t_SL "
 
 
-section = re.sub(r"(\n\s*-\s+\S+\s+)(\w+?)_ASAP7_75t_L ", swap, text[start:end])
+section = re.sub(r"(\n\s*-\s+\S+\s+)(\w+?)_ASAP7_75t_[LR] ", swap, text[start:end])
 if count < 1000:
-    fail(f"only {count} LVT cells found")
+    fail(f"only {count} LVT and RVT cells found")
 replace(path, text[:start] + section + text[end:])
 print(f"slvt_swap: {count // 2} of {count} LVT cells renamed SLVT in {path}")
