@@ -3,4 +3,6 @@
 # braces, so a change of simulator touches only tools/.
 SIM_COMMAND ?= $(call simulate,{files},{top},{seed})
 SIM_NETLIST_OPTIONS ?= -nospecify
-export SIM_COMMAND SIM_NETLIST_OPTIONS
+# caps the threads of a check that runs many short simulations
+SIM_THREAD_OPTIONS ?= --threads 3
+export SIM_COMMAND SIM_NETLIST_OPTIONS SIM_THREAD_OPTIONS
