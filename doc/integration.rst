@@ -399,8 +399,17 @@ ring        ``ring_rst_n`` low at a          ``ring_rst_n`` high at a         a 
 ==========  ===============================  ===============================  ==================================
 
 ``core_rst_n`` must therefore stay low for at least three ``core_clk``
-edges. While the core is in reset ``npu_ready`` and ``det_valid`` are low,
-and the first record after it has ``first`` set. A
+edges. In the 1.634 GHz grade the clock gates take the reset from a
+synchronizer of their own, and either chain may resolve the fall or the
+rise one edge apart from the other; two ``core_clk`` periods (1.224 ns) low
+is the least that always leaves both chains an edge in common, and three
+edges cover it. The SoC must keep glitches and pulses shorter than that off
+``core_rst_n`` (filter or stretch them): a short pulse that only the
+logic's chain resolves resets the free-clock registers and leaves the
+configuration, egress and state machines of an idle core as they were
+(``make reset-sync``, test ``short_pulse_logic_only``). While the core is
+in reset ``npu_ready`` and ``det_valid`` are low, and the first record after
+it has ``first`` set. A
 core reset leaves the ring as it was, and a ring reset leaves the staging and
 active configuration as they were. In the four-state reset simulation
 (``runs/reset_check_det_last.rst``) ``npu_ready`` rose at core cycle 12 with

@@ -374,6 +374,23 @@ low, whether or not ``npu_valid`` is high, and a beat with ``npu_sof`` is
 accepted on the next edge. The first record after a core reset has
 ``first`` set.
 
+``core_rst_n`` must stay low for at least two ``core_clk`` periods
+(1.224 ns in the 1.634 GHz grade). The grade synchronizes it twice, on the
+same edges: once for the synchronous resets (``rst``) and once for the
+enables of the clock gates (``rst_gates``). A first stage that samples the
+fall or the rise inside its window may resolve it one edge early or late,
+each chain on its own, so the two may disagree on the first and on the
+last edge of the pulse. A pulse of two periods always holds one edge that
+neither transition is near; both chains load the reset there, ``rst`` and
+``rst_gates`` are high in one common cycle, every gate passes the next edge
+and every register resets. A pulse of one period or less may leave no
+common edge. If only the logic's chain resolves it, ``rst`` is high for one
+cycle while the gates of an idle core stay closed: ``npu_ready``, the input
+flags and the other ``clk_free`` registers reset, and the configuration
+copies, the egress and the state machines keep their values, so the next
+frame runs in the old configuration. Release 1.2 has one synchronizer,
+which resets all registers or none.
+
 Ring reset
 ~~~~~~~~~~
 

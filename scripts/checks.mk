@@ -14,7 +14,7 @@ FUNC_SDC ?= constraints/detpost_func.sdc
 CHECKS := $(BUILD)/checks
 export FLOW_HOME
 
-.PHONY: checks reset-check reset-check-netlist slvt-share idle-power clock-report scan-shift check-model
+.PHONY: checks reset-check reset-check-netlist reset-sync slvt-share idle-power clock-report scan-shift check-model
 checks: reset-check slvt-share scan-shift idle-power clock-report check-model
 
 # RESET
@@ -27,6 +27,21 @@ reset-check:
 
 reset-check-netlist:
 	scripts/reset_check.sh $(CHECKS)/reset/netlist $(RESET_NETLIST)
+
+# SYNCHRONIZER PAIRS OF THE 1.634 GHZ GRADE
+# The grade's clock gates take the core reset and the ring request from
+# synchronizers of their own (finding K1). Directed tests resolve each pair
+# one edge apart around a reset of the least width that doc/interface.rst
+# states, and around a ring transfer; one line a test. The grade's source is
+# patched first, which takes seconds. RESET_SYNC_TESTS picks tests and
+# RESET_SYNC_PLUSARGS passes bad inputs (+break=stuck, +break=expect, +width=N).
+RESET_SYNC_SOURCE ?= $(BUILD)/grade_1634/src
+RESET_SYNC_TESTS ?=
+RESET_SYNC_PLUSARGS ?=
+
+reset-sync: $(BUILD)/grade_1634/source.done
+	RESET_SYNC_TESTS="$(RESET_SYNC_TESTS)" RESET_SYNC_PLUSARGS="$(RESET_SYNC_PLUSARGS)" \
+	  scripts/reset_sync.sh $(RESET_SYNC_SOURCE) $(CHECKS)/reset_sync
 
 # THRESHOLD FLAVOURS
 SLVT_DESIGN ?= $(BUILD)/flow/detpost_routed.def
