@@ -266,9 +266,14 @@ staging copy's enables and ``rst`` drives every synchronous reset. Both
 chains of a pair sample the same input at the same edges, so in the
 testbench they are equal at every cycle. In silicon a transition that
 falls inside a flip-flop's window can be resolved one edge apart by the
-two chains. The gate then opens or closes one edge early or late around a
-reset or a ring request, which the handshake and the synchronous resets
-tolerate, since both last several cycles. The unit gates (input, sort,
+two chains. Around a ring request the gate then opens or closes one edge
+early or late, which the handshake tolerates, since ``req`` stays high
+until ``ack`` returns. Around a reset the same holds only for a
+``core_rst_n`` low time of at least two core periods (doc/interface.rst,
+Core reset), since only then do both chains share an edge in reset. A
+shorter pulse seen by the logic's chain alone resets the ``clk_free``
+registers and leaves the gated ones as they were, which
+``make reset-sync`` shows in its ``short_pulse_logic_only`` test. The unit gates (input, sort,
 merge, post) take ``rst_gates`` in place of ``rst`` as well. ``scan_en``
 stays out of ``root_pass``; it reaches only scan flip-flops and clock
 gates, and the block is reset after a shift.
