@@ -645,8 +645,9 @@ equivalence-leakage: $(LEAKAGE_RESULTS)/5_route.odb $(GRADE_SYNTH)/detpost.v
 # SIGN-OFF
 .PHONY: ci signoff clean
 # CI runs every check even after one fails, and fails at the end.
-# The grade's part runs beside the rest, on its own cores, once the sources
-# that both parts read are built.
+# The grade's part, with the leakage ECO on the grade's routed database,
+# runs beside the rest, on its own cores, once the sources that both parts
+# read are built.
 ci:
 	status=0; rm -f $(BUILD)/ci_grade.failed; \
 	$(MAKE) eco2-source grade-source || status=1; \
@@ -655,6 +656,10 @@ ci:
 	  $(MAKE) --keep-going check-floorplan FLOORPLAN_DEF=$(GRADE_PLACED_DEF) FLOORPLAN_CHAINS=$(GRADE_REPORTS)/scan_chains.txt \
 	    || touch $(BUILD)/ci_grade.failed; \
 	  signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/ci_1634 \
+	    || touch $(BUILD)/ci_grade.failed; \
+	  $(MAKE) --keep-going leakage-eco check-route-leakage equivalence-leakage LEAKAGE_CORES=6 \
+	    || touch $(BUILD)/ci_grade.failed; \
+	  signoff run $(LEAKAGE_SIGNOFF_CONFIG) --only lock,design -j 6 --out $(BUILD)/signoff/ci_1634_eco1 \
 	    || touch $(BUILD)/ci_grade.failed; } > $(BUILD)/ci_grade.log 2>&1 & \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci || status=1; \
 	$(MAKE) --keep-going route check-route equivalence early check-floorplan reset-check scan-shift \
