@@ -88,7 +88,9 @@ and the idle-power fault is replayed as well. Its last lines::
 The main bench alone caught 96.7% of the 30 mutants and 90% of the 20 in
 control logic (release bars 85% and 70%); the survivors are a bit of the
 sorter's fill count, the divider's step compare and a record bank's write
-enable, in logic that the grade does not change. Coverage was 99.6% of
+enable. The divider's mutant acts on the copy of the quotient that the
+grade added, not on logic that the grade leaves unchanged as this record
+first said; ``mutants.rst`` shows all three unseen at the ports. Coverage was 99.6% of
 lines and 99.4% of branches, and the RTL check left 231 of 61,495 compare
 points to 20,000 random cycles, where ``make equivalence-grade`` proved the
 routed netlist equal to the grade's RTL.

@@ -14,7 +14,7 @@ FUNC_SDC ?= constraints/detpost_func.sdc
 CHECKS := $(BUILD)/checks
 export FLOW_HOME
 
-.PHONY: checks reset-check reset-check-netlist reset-sync slvt-share idle-power clock-report scan-shift check-model
+.PHONY: checks reset-check reset-check-netlist reset-sync survivor-probe slvt-share idle-power clock-report scan-shift check-model
 checks: reset-check slvt-share scan-shift idle-power clock-report check-model
 
 # RESET
@@ -42,6 +42,21 @@ RESET_SYNC_PLUSARGS ?=
 reset-sync: $(BUILD)/grade_1634/source.done
 	RESET_SYNC_TESTS="$(RESET_SYNC_TESTS)" RESET_SYNC_PLUSARGS="$(RESET_SYNC_PLUSARGS)" \
 	  scripts/reset_sync.sh $(RESET_SYNC_SOURCE) $(CHECKS)/reset_sync
+
+# SURVIVING MUTANTS OF THE 1.634 GHZ GRADE
+# Probes bound into the grade's RTL watch, during the main bench's runs, the
+# conditions under which the three survivors of its mutant check could reach
+# the ports (runs/mutants.rst). The runs go one after another on
+# SIM_THREAD_OPTIONS. SURVIVOR_PROBE_SOURCE points the check at another copy
+# of the grade's source, SURVIVOR_PROBE_TESTS picks tests by name and
+# SURVIVOR_PROBE_PLUSARGS is passed to every run.
+SURVIVOR_PROBE_SOURCE ?= $(BUILD)/grade_1634/src
+SURVIVOR_PROBE_TESTS ?=
+SURVIVOR_PROBE_PLUSARGS ?=
+
+survivor-probe: $(BUILD)/grade_1634/source.done
+	SURVIVOR_PROBE_TESTS="$(SURVIVOR_PROBE_TESTS)" SURVIVOR_PROBE_PLUSARGS="$(SURVIVOR_PROBE_PLUSARGS)" \
+	  scripts/survivor_probe.sh $(SURVIVOR_PROBE_SOURCE) $(CHECKS)/survivor_probe
 
 # THRESHOLD FLAVOURS
 SLVT_DESIGN ?= $(BUILD)/flow/detpost_routed.def
