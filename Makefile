@@ -670,6 +670,7 @@ ci:
 	$(MAKE) --keep-going slvt-share check-floorplan CHECKS=$(ECO2_CHECKS) SLVT_DESIGN=$(ECO2_ROUTED_DEF) \
 	  FLOORPLAN_DEF=$(ECO2_ROUTED_DEF) FLOORPLAN_CHAINS=$(ECO2_REPORTS)/scan_chains.txt || status=1; \
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only design,bench,mutants --out $(BUILD)/signoff/ci_eco2 || status=1; \
+	$(MAKE) --keep-going survivor-probe || status=1; \
 	wait; cat $(BUILD)/ci_grade.log; \
 	if [ -e $(BUILD)/ci_grade.failed ]; then status=1; fi; \
 	exit $$status
