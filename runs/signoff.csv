@@ -41,6 +41,27 @@ detpost_1634,synth_cells,82944
 detpost_1634,timed_endpoints,82638
 detpost_1634,topk_cycles_times_width,35472
 detpost_1634,wire_length_um,867719
+detpost_1634_eco1,bench_busy_end_ns,54272
+detpost_1634_eco1,bench_idle_end_ns,75277
+detpost_1634_eco1,bench_ingress_stall_cycles,0
+detpost_1634_eco1,bench_nms_excess_cycles,-59
+detpost_1634_eco1,bench_sort_width,16
+detpost_1634_eco1,bench_survivors,4096
+detpost_1634_eco1,bench_topk_cycles,2217
+detpost_1634_eco1,cell_area_um2,15510.2
+detpost_1634_eco1,core_area_um2,69013.6
+detpost_1634_eco1,die_area_um2,71439.7
+detpost_1634_eco1,excepted_endpoints,1804
+detpost_1634_eco1,exceptions,22
+detpost_1634_eco1,hold_slack_ns,0.006114
+detpost_1634_eco1,max_delays_ns,0.612
+detpost_1634_eco1,period_ns,0.612
+detpost_1634_eco1,power_mw,104.162
+detpost_1634_eco1,setup_slack_ns,0.00955
+detpost_1634_eco1,synth_cells,82944
+detpost_1634_eco1,timed_endpoints,82638
+detpost_1634_eco1,topk_cycles_times_width,35472
+detpost_1634_eco1,wire_length_um,867719
 detpost_eco1,bench_busy_end_ns,58364
 detpost_eco1,bench_idle_end_ns,79369
 detpost_eco1,bench_ingress_stall_cycles,0
