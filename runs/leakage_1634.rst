@@ -139,11 +139,53 @@ clock-report check-model check-floorplan`` on it, all passing). LEF is byte
 for byte that of 1.3. ``make equivalence-leakage`` proved the routed netlist
 equal to the grade's RTL.
 
+Sign-off
+--------
+
+The first sign-off run of ``signoff/detpost_1634_eco1.toml`` on an earlier
+build of the same stage failed on its configuration, not on the layout: a
+goal named a figure that the sign-off does not measure, the scan fault read
+the chain listing of 1.0 and the SLVT fault swapped only LVT cells. With
+those mended (``leakage_power_mw``, the ECO's own listing, and a fault that
+swaps RVT cells as well), ``signoff run signoff/detpost_1634_eco1.toml
+--record -j 6`` on the build of ``0a0c01d`` ran from 19:57 to 21:19 and
+wrote the configuration's rows of ``runs/signoff.csv``::
+
+   PASS  frozen       26 of 26 items passed, 708 s
+   PASS  goals        8 of 8 items passed, 0 s
+           note: leakage_power_mw = 1.9805, with no bound
+   PASS  faults       6 of 6 items passed, 441 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS detpost_1634_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+==============================  ==============  ==============
+figure (sign-off)               1.3             1.4
+==============================  ==============  ==============
+setup, func SS / TT / FF        +9.3 ps         +9.55 / +73.1 / +103.9 ps
+setup, shift SS                 \-              +248.4 ps
+hold, both modes, FF / SS       +4.5 ps         +6.1 / +18.8 ps
+total power, workload at TT     105.37 mW       104.16 mW
+leakage, memories included      2.30 mW         1.98 mW
+IR drop                         1.23%           1.228%
+clock slew at TT                28.5 ps         28.1 ps
+port register skew              10.9 ps         11.0 ps
+cells resized / added / moved   \-              84,008 / 0 / 0
+nets rerouted                   \-              0
+==============================  ==============  ==============
+
+The sign-off's setup slack at SS is 9.55 ps, as close to its 10 ps margin
+as the grade's own 9.3 ps, because the flow's extraction read the ECO's
+worst end 5 ps better, which the 15 ps margin of the stage allowed for.
+The RTL check left 370 of 61,495 compare points to random cycles; ``make
+equivalence-leakage`` proved the routed netlist equal to the grade's RTL.
+The sign-off's leakage figure falls by 0.32 mW only, since 1.80 mW of it is
+the memories', which the ECO does not touch.
+
 What went unchecked
 -------------------
 
 - The ECO times the func mode only. Shift mode is left to the sign-off's
   timing check.
 - The flow's extraction stands in for the sign-off's, with the 5 ps margin.
-- ``make signoff`` of all five configurations from a clean checkout was not
-  run for this release (see the README).
+- The release's ``make signoff`` from a clean checkout and its release run
+  are recorded in ``release_1.4.rst``.
