@@ -193,9 +193,9 @@ L3        A 10 ps margin on the flow's timer is no        M     Each end keeps t
 L4        Leakage summed over Liberty states overstates   M     The figure is the timer's leakage of the        make leakage-report; the sign-off's figure beside
           each cell, and the sign-off's figure counts           standard cells alone at SS and TT, by one       it in the README
           the memories.                                         script on both releases.
-K1        A core_rst_n pulse shorter than a core period   M     doc/interface.rst and doc/integration.rst give  grade_1634/tb directed bench (see the README for
-          can be resolved as asserted by the logic's            a minimum reset low time; a directed testbench  its state)
-          synchronizer and not by the root gate's copy,         makes each synchronizer pair resolve one edge
-          so free-clock registers reset and gated ones          apart.
+K1        A core_rst_n pulse shorter than a core period   M     doc/interface.rst and doc/integration.rst give  make reset-sync: 15 tests pass at the two-period
+          can be resolved as asserted by the logic's            a minimum reset low time of two core periods;   minimum; short_pulse_logic_only fails and stays
+          synchronizer and not by the root gate's copy,         a directed testbench makes each synchronizer    a listed miss, since the grade's RTL is locked
+          so free-clock registers reset and gated ones          pair resolve one edge apart.                    for this release
           do not.
 ========  ==============================================  ====  ==============================================  =================================================
