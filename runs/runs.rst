@@ -43,6 +43,10 @@ run                                stage         WNS        TNS        hold     
 `grade_1634.rst`_ G10              GDS, views    +14.3 ps   0          +5.1 ps   58        0    \-
 ``make signoff`` 1.3 (04:25)       sign-off      +14.3 ps   0          +5.1 ps   58        0    15,510 um2
 `release_1.3.rst`_ (04:50)         sign-off      +14.3 ps   0          +5.1 ps   58        0    15,510 um2
+`leakage_1634.rst`_ 2              leakage ECO   +14.45 ps  0          \-        \-        \-   \-
+`leakage_1634.rst`_ 3              leakage ECO   +9.4 ps    0          \-        \-        \-   \-
+`leakage_1634.rst`_ 4              leakage ECO   +14.6 ps   0          +6.1 ps   \-        0    \-
+``signoff --record`` 1.4 (21:19)   sign-off      +14.6 ps   0          +6.1 ps   \-        0    15,510 um2
 =================================  ============  =========  =========  ========  ========  ===  ==========
 
 The runs A to P of ``floorplan_congestion.rst`` moved the run buffers
@@ -97,6 +101,14 @@ beside 1.0, 1.1 and 1.2 and signed off all four; its row gives the route
 check of the grade's layout, and ``release_1.3.rst`` the release run on the
 same build.
 
+The rows of ``leakage_1634.rst`` are runs of the leakage ECO of release
+1.4 on the grade's routed database, which changes no wire, so no overflow is
+given. Attempt 2 was the timing-only trial, read by the ECO's own timer;
+attempt 3 is the route check of the stage with scan enable free, and 4 that
+of the released stage. The sign-off row of 21:19 is the ``--record`` run on
+the build of ``0a0c01d``, whose sign-off timing read +9.55 ps setup and
++6.1 ps hold.
+
 The run of 19:25 repeated that of 18:59 after a change to the comments of the
 constraints, and gave the same figures. The run of 18:36 was timed only by its
 own ECO, on the flow's constraints and before the route check read the SPEF
@@ -117,3 +129,4 @@ registers, which the route check does not cover.
 .. _grade_1634.rst: grade_1634.rst
 .. _release_1.3.rst: release_1.3.rst
 .. _release_1.2.rst: release_1.2.rst
+.. _leakage_1634.rst: leakage_1634.rst
