@@ -319,7 +319,7 @@ equivalence-eco2: $(ECO2_RESULTS)/5_route.odb $(ECO2_SYNTH)/detpost.v
 # The routed picture adds the signal wires and names each macro by its store.
 .PHONY: images
 images: doc/images/detpost_placed.png doc/images/detpost_layout.png doc/images/detpost_congestion.png \
-  doc/images/detpost_eco2.png doc/images/detpost_1634.png
+  doc/images/detpost_eco2.png doc/images/detpost_1634.png doc/images/detpost_1634_eco1.png
 
 doc/images/detpost_placed.png: $(RESULTS)/6_final.gds flow/images.tcl
 	mkdir -p $(@D)
@@ -608,6 +608,14 @@ $(LEAKAGE_RESULTS)/6_final.gds: $(LEAKAGE_RESULTS)/5_route.odb \
 LEAKAGE_ROUTED_DEF := $(LAYOUT)/detpost_leakage_routed.def
 $(LAYOUT)/detpost_leakage_routed.odb: $(LEAKAGE_RESULTS)/5_route.odb
 	cp $< $@
+
+# The leakage ECO's layout, with its SLVT and LVT cells marked.
+doc/images/detpost_1634_eco1.png: $(LEAKAGE_RESULTS)/6_final.gds flow/leakage_image.tcl
+	mkdir -p $(@D)
+	rm -f $(LAYOUT)/detpost_1634_eco1_full.png
+	DEF=$(abspath $(LEAKAGE_RESULTS))/6_final.def PICTURE=$(abspath $(LAYOUT))/detpost_1634_eco1_full.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 flow/leakage_image.tcl
+	convert $(LAYOUT)/detpost_1634_eco1_full.png -resize 1000x $@
 
 # Standard-cell leakage of the grade and of the ECO, one corner a session.
 LEAKAGE_FIGURES := $(BUILD)/leakage

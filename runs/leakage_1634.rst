@@ -139,6 +139,15 @@ clock-report check-model check-floorplan`` on it, all passing). LEF is byte
 for byte that of 1.3. ``make equivalence-leakage`` proved the routed netlist
 equal to the grade's RTL.
 
+.. image:: ../doc/images/detpost_1634_eco1.png
+   :width: 700
+
+The ECO's layout with its 6,478 SLVT cells in green and its 24,252 LVT
+cells in yellow, clock buffers and kept cells included; the 73,553 RVT
+cells are the grey ones (make ``doc/images/detpost_1634_eco1.png``). The
+SLVT cells that stayed lie where the grade put most of them: the merge
+channel, the decoder's products north of it and the NMS column in the east.
+
 Sign-off
 --------
 
