@@ -47,6 +47,8 @@ run                                stage         WNS        TNS        hold     
 `leakage_1634.rst`_ 3              leakage ECO   +9.4 ps    0          \-        \-        \-   \-
 `leakage_1634.rst`_ 4              leakage ECO   +14.6 ps   0          +6.1 ps   \-        0    \-
 ``signoff --record`` 1.4 (21:19)   sign-off      +14.6 ps   0          +6.1 ps   \-        0    15,510 um2
+``make signoff`` 1.4 (20:07)       route check   +14.6 ps   0          +6.1 ps   \-        0    \-
+`release_1.4.rst`_ (00:08)         sign-off      +14.6 ps   0          +6.1 ps   \-        0    15,510 um2
 =================================  ============  =========  =========  ========  ========  ===  ==========
 
 The runs A to P of ``floorplan_congestion.rst`` moved the run buffers
@@ -107,7 +109,9 @@ given. Attempt 2 was the timing-only trial, read by the ECO's own timer;
 attempt 3 is the route check of the stage with scan enable free, and 4 that
 of the released stage. The sign-off row of 21:19 is the ``--record`` run on
 the build of ``0a0c01d``, whose sign-off timing read +9.55 ps setup and
-+6.1 ps hold.
++6.1 ps hold. ``make signoff`` from a clean checkout of ``96ee7d0`` rebuilt
+it with the same figures, and ``release_1.4.rst`` has the release run on
+that build.
 
 The run of 19:25 repeated that of 18:59 after a change to the comments of the
 constraints, and gave the same figures. The run of 18:36 was timed only by its
@@ -130,3 +134,4 @@ registers, which the route check does not cover.
 .. _release_1.3.rst: release_1.3.rst
 .. _release_1.2.rst: release_1.2.rst
 .. _leakage_1634.rst: leakage_1634.rst
+.. _release_1.4.rst: release_1.4.rst
