@@ -106,9 +106,17 @@ The lock check passed (3 of 3).
 Runs of 1.2 and 1.3
 -------------------
 
-The sign-off runs of detpost_eco2 and detpost_1634 started at 00:08 on the
-same build, after the release run, one after another. Their verdicts are
-added here when they end.
+The sign-off runs of detpost_eco2 and detpost_1634 ran on the same build
+after the release run, one after another, with the checkout at
+``6f57ed0``. detpost_eco2 ran from 00:08 to 01:07::
+
+   PASS  frozen       7 of 7 items passed, 870 s
+   PASS  faults       6 of 6 items passed, 507 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS detpost_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+
+The run of detpost_1634 started at 01:07; its verdict is added here when
+it ends.
 
 What went unchecked
 -------------------
