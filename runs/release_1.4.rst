@@ -115,8 +115,16 @@ after the release run, one after another, with the checkout at
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS detpost_eco2: 31 passed; not applicable: antenna, rebuilt, levels
 
-The run of detpost_1634 started at 01:07; its verdict is added here when
-it ends.
+detpost_1634 ran from 01:07 to 01:59::
+
+   PASS  frozen       4 of 4 items passed, 633 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 512 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS detpost_1634: 31 passed; not applicable: antenna, rebuilt, levels
+
+So all five configurations passed on the clean checkout's build, four with
+the make's command line and 1.4 in its release run.
 
 What went unchecked
 -------------------
