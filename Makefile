@@ -592,7 +592,10 @@ leakage-final: $(LEAKAGE_RESULTS)/6_final.gds
 $(LEAKAGE_RESULTS)/5_route.odb: $(GRADE_RESULTS)/5_route.odb $(STAMPS)/leakage
 	rm -rf $(LEAKAGE_RESULTS) $(LEAKAGE_REPORTS) $(LEAKAGE_LOGS)
 	mkdir -p $(LEAKAGE_RESULTS) $(LEAKAGE_REPORTS) $(LEAKAGE_LOGS)
-	cp $(GRADE_RESULTS)/5_route.sdc $(GRADE_RESULTS)/5_route.spef $(LEAKAGE_RESULTS)/
+	@# The grade's 5_route.sdc is written by its final stage, as a copy of 5_1_grt.sdc,
+	@# which CI does not run; the route stage's own file is taken.
+	cp $(GRADE_RESULTS)/5_1_grt.sdc $(LEAKAGE_RESULTS)/5_route.sdc
+	cp $(GRADE_RESULTS)/5_route.spef $(LEAKAGE_RESULTS)/
 	cp $(GRADE_REPORTS)/5_route_drc.rpt $(GRADE_REPORTS)/scan_chains.txt $(LEAKAGE_REPORTS)/
 	cp $(GRADE_RESULTS)/scan_chains.tsv $(LEAKAGE_RESULTS)/
 	DATABASE=$(abspath $<) OUTPUT=$(abspath $@) SDC=$(abspath $(GRADE_FUNC_SDC)) SPEF=$(abspath $(GRADE_RESULTS))/5_route.spef \
