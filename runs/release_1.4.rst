@@ -134,4 +134,11 @@ What went unchecked
 - The ECO times the func mode only; the sign-off's timing covered shift.
 - The three surviving mutants are shown unseen for the bench's runs, and
   argued for every input (``mutants.rst``).
-- ``make ci`` with the leakage part was not run in a fresh clone here.
+- ``make ci`` with the leakage part was not run in a fresh clone before the
+  release. The landing CI of the release commit then failed after 1,658 s:
+  the ECO copied the grade's ``5_route.sdc``, which only the grade's final
+  stage writes, and CI routes the grade without finishing it. ``e375621``
+  takes the route stage's ``5_1_grt.sdc`` (the same content, which the final
+  stage copies); ``make ci`` in a fresh clone of it passed in 31.0 minutes,
+  and its ECO repeated the swaps and slacks above. The release's files and
+  figures are unchanged by it.

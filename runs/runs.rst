@@ -49,6 +49,7 @@ run                                stage         WNS        TNS        hold     
 ``signoff --record`` 1.4 (21:19)   sign-off      +14.6 ps   0          +6.1 ps   \-        0    15,510 um2
 ``make signoff`` 1.4 (20:07)       route check   +14.6 ps   0          +6.1 ps   \-        0    \-
 `release_1.4.rst`_ (00:08)         sign-off      +14.6 ps   0          +6.1 ps   \-        0    15,510 um2
+``make ci`` 1.4 (03:11)            route check   +14.6 ps   0          +6.1 ps   \-        0    \-
 =================================  ============  =========  =========  ========  ========  ===  ==========
 
 The runs A to P of ``floorplan_congestion.rst`` moved the run buffers
@@ -111,7 +112,8 @@ of the released stage. The sign-off row of 21:19 is the ``--record`` run on
 the build of ``0a0c01d``, whose sign-off timing read +9.55 ps setup and
 +6.1 ps hold. ``make signoff`` from a clean checkout of ``96ee7d0`` rebuilt
 it with the same figures, and ``release_1.4.rst`` has the release run on
-that build.
+that build. The row of 03:11 is the leakage part of ``make ci``
+in a fresh clone of ``e375621``, on the grade's layout that CI routes itself.
 
 The run of 19:25 repeated that of 18:59 after a change to the comments of the
 constraints, and gave the same figures. The run of 18:36 was timed only by its
