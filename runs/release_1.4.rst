@@ -126,6 +126,34 @@ detpost_1634 ran from 01:07 to 01:59::
 So all five configurations passed on the clean checkout's build, four with
 the make's command line and 1.4 in its release run.
 
+A second ``make signoff`` from a clean checkout
+----------------------------------------------
+
+After the CI fix, ``make signoff`` ran again in a fresh clone of
+``97ba15b`` with an empty ``build/``, from 03:21, without any other run on
+the machine. It rebuilt the five layouts and ran every own check by 04:20:
+``0 failed`` in each of the five check logs, the equivalence steps of 1.2,
+the grade and 1.4 ``EQUIVALENT`` (exit 0), the route checks, SLVT shares,
+idle power and leakage ratio (37.9% at SS, 35.6% at TT) equal to the table
+above. Its sign-off runs then went one after another, each about 62
+minutes:
+
+=================  ============  ==============================================
+configuration      run           result
+=================  ============  ==============================================
+detpost            04:20-05:22   SIGNOFF PASS, 30 passed (record 23/23)
+detpost_eco1       05:22-06:24   SIGNOFF PASS, 31 passed (frozen 7/7, faults 6/6)
+detpost_eco2       06:24-07:29   SIGNOFF PASS, 31 passed (frozen 7/7, faults 6/6)
+detpost_1634       07:29-        29 groups passed and none failed by 08:32 (frozen 4/4,
+                                 goals 8/8); faults and record still running
+=================  ============  ==============================================
+
+The run was stopped at 08:32, during the fault replays of detpost_1634,
+for lack of time, so its verdict and the run of
+detpost_1634_eco1 were not reached. Their passing runs on the build of the
+first clean checkout stand above; this second make did not complete the
+five in one run either.
+
 What went unchecked
 -------------------
 
