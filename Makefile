@@ -621,18 +621,20 @@ doc/images/detpost_1634_eco1.png: $(LEAKAGE_RESULTS)/6_final.gds flow/leakage_im
 	convert $(LAYOUT)/detpost_1634_eco1_full.png -resize 1000x $@
 
 # Standard-cell leakage of the grade and of the ECO, one corner a session.
+# LEAKAGE_LAYOUT names the flow variant that is held to the grade.
 LEAKAGE_FIGURES := $(BUILD)/leakage
-leakage-report: $(GRADE_RESULTS)/6_final.gds $(LEAKAGE_RESULTS)/6_final.gds
+LEAKAGE_LAYOUT ?= $(LEAKAGE_VARIANT)
+leakage-report: $(GRADE_RESULTS)/6_final.gds $(LAYOUT)/results/asap7/detpost/$(LEAKAGE_LAYOUT)/6_final.gds
 	mkdir -p $(LEAKAGE_FIGURES)
-	for layout in grade1634 $(LEAKAGE_VARIANT); do for corner in SS TT; do \
+	for layout in grade1634 $(LEAKAGE_LAYOUT); do for corner in SS TT; do \
 	  CORNER=$$corner DATABASE=$(abspath $(LAYOUT))/results/asap7/detpost/$$layout/6_final.odb SDC=$(abspath $(GRADE_FUNC_SDC)) \
 	    OUTPUT=$(abspath $(LEAKAGE_FIGURES))/$${layout}_$$corner.tsv PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call router_script,flow/report_leakage.tcl) > $(LEAKAGE_FIGURES)/$${layout}_$$corner.log 2>&1 \
 	    || { tail -5 $(LEAKAGE_FIGURES)/$${layout}_$$corner.log; exit 1; }; \
 	  grep 'FLW-1022' $(LEAKAGE_FIGURES)/$${layout}_$$corner.log; \
 	done; done
-	python3 scripts/leakage_ratio.py $(LEAKAGE_FIGURES)/grade1634_SS.tsv $(LEAKAGE_FIGURES)/$(LEAKAGE_VARIANT)_SS.tsv \
-	  $(LEAKAGE_FIGURES)/grade1634_TT.tsv $(LEAKAGE_FIGURES)/$(LEAKAGE_VARIANT)_TT.tsv --limit 60
+	python3 scripts/leakage_ratio.py $(LEAKAGE_FIGURES)/grade1634_SS.tsv $(LEAKAGE_FIGURES)/$(LEAKAGE_LAYOUT)_SS.tsv \
+	  $(LEAKAGE_FIGURES)/grade1634_TT.tsv $(LEAKAGE_FIGURES)/$(LEAKAGE_LAYOUT)_TT.tsv --limit 60
 
 LEAKAGE_VIEWS := $(BUILD)/views_1.4
 .PHONY: views-1.4 check-route-leakage equivalence-leakage
@@ -652,6 +654,174 @@ equivalence-leakage: $(LEAKAGE_RESULTS)/5_route.odb $(GRADE_SYNTH)/detpost.v
 	$(call reference,$(EQUIVALENCE_LEAKAGE_DIR)/inputs/reference.v,$(GRADE_RTL))
 	$(call equivalence_job,$(EQUIVALENCE_LEAKAGE_DIR),$(GRADE_SYNTH)/stages)
 	cd "$$(realpath $(EQUIVALENCE_LEAKAGE_DIR))" && $(call prove,job.yaml)
+
+# RELEASE 1.5 SOURCES
+# Release 1.5 mends the loss of a pending configuration transfer at a core
+# reset, in the 1.485 GHz layout of release 1.2 and in the grade's layout of
+# release 1.4, by a functional ECO on each routed database. The RTL change is
+# a patch on the copy of each release, and the bench's new run a patch on
+# both; the copies of 1.2 and of the grade stay as they are.
+ECO3 := $(BUILD)/eco3
+ECO3_SOURCE := $(ECO3)/src
+ECO3_PATCHES := eco/ring_reset.patch eco/ring_reset_bench.patch
+ECO3_RTL = $(ECO3_SOURCE)/rtl/detpost_pkg.sv $(filter-out %/detpost_pkg.sv,$(sort $(wildcard $(ECO3_SOURCE)/rtl/*.sv)))
+ECO3_FUNC_SDC := $(ECO3_SOURCE)/$(FUNC_SDC)
+ECO3_BENCH_EXTEND := +test=resets +reset_update
+$(eval $(call stamp,eco3_source,$(ECO2_SOURCE_FILES) $(ECO3_PATCHES) scripts/release_design.py,$(ECO3_BENCH_EXTEND)))
+
+GRADE_ECO2 := $(BUILD)/grade_1634_eco2
+GRADE_ECO2_SOURCE := $(GRADE_ECO2)/src
+GRADE_ECO2_PATCHES := eco/ring_reset_1634.patch eco/ring_reset_bench.patch
+GRADE_ECO2_RTL = $(GRADE_ECO2_SOURCE)/rtl/detpost_pkg.sv \
+  $(filter-out %/detpost_pkg.sv,$(sort $(wildcard $(GRADE_ECO2_SOURCE)/rtl/*.sv)))
+$(eval $(call stamp,grade_eco2_source,$(ECO2_SOURCE_FILES) $(GRADE_PATCH) scripts/grade_design.py \
+  $(GRADE_ECO2_PATCHES) scripts/release_design.py,$(ECO3_BENCH_EXTEND)))
+
+# $(call release_copy,FROM,TO,PATCHES): a copy of a release's sources with
+# the patches applied, its design file pointed at the copy
+define release_copy
+rm -rf $(2) && mkdir -p $(dir $(2))
+cp -r $(1) $(2)
+for patch in $(3); do \
+  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(2) -i $(abspath .)/$$patch \
+    || { echo "release 1.5: $$patch does not apply to $(2)"; exit 1; }; \
+done
+python3 scripts/release_design.py $(2) --from $(1) --extend $(ECO3_BENCH_EXTEND)
+endef
+
+.PHONY: eco3-source eco3-synth grade-eco2-source grade-eco2-synth
+eco3-source: $(ECO3)/source.done
+$(ECO3)/source.done: $(STAMPS)/eco3_source $(ECO2)/source.done
+	$(call release_copy,$(ECO2_SOURCE),$(ECO3_SOURCE),$(ECO3_PATCHES))
+	touch $@
+
+grade-eco2-source: $(GRADE_ECO2)/source.done
+$(GRADE_ECO2)/source.done: $(STAMPS)/grade_eco2_source $(GRADE)/source.done
+	$(call release_copy,$(GRADE_SOURCE),$(GRADE_ECO2_SOURCE),$(GRADE_ECO2_PATCHES))
+	touch $@
+
+# The reference netlists: each patched RTL synthesized flat by the script and
+# constraints of its release.
+ECO3_SYNTH := $(ECO3)/synth
+$(eval $(call stamp,eco3_synth,eco/rtl.patch eco/constraints.patch eco/ring_reset.patch $(RTL) $(FUNC_SDC) \
+  tools/synth.tcl tools/tools.mk,$(SYNTHESIS)))
+eco3-synth: $(ECO3_SYNTH)/detpost.v
+$(ECO3_SYNTH)/detpost.v: $(STAMPS)/eco3_synth | $(ECO3)/source.done
+	rm -rf $(ECO3_SYNTH) && mkdir -p $(ECO3_SYNTH)
+	$(call synthesize,$(ECO3_SYNTH),$(ECO3_FUNC_SDC),$(ECO3_RTL)) 2>&1 | tee $(ECO3_SYNTH)/synth.log
+
+GRADE_ECO2_SYNTH := $(GRADE_ECO2)/synth
+$(eval $(call stamp,grade_eco2_synth,$(ECO2_PATCHES) $(GRADE_PATCH) eco/ring_reset_1634.patch $(RTL) $(GRADE_FUNC_SDC) \
+  tools/synth_grade.tcl tools/grade.mk,$(SYNTHESIS)))
+grade-eco2-synth: $(GRADE_ECO2_SYNTH)/detpost.v
+$(GRADE_ECO2_SYNTH)/detpost.v: $(STAMPS)/grade_eco2_synth | $(GRADE_ECO2)/source.done
+	rm -rf $(GRADE_ECO2_SYNTH) && mkdir -p $(GRADE_ECO2_SYNTH)
+	$(call synthesize_grade,$(GRADE_ECO2_SYNTH),$(GRADE_FUNC_SDC),$(GRADE_ECO2_RTL)) 2>&1 | tee $(GRADE_ECO2_SYNTH)/synth.log
+
+# FUNCTIONAL ECO OF RELEASE 1.5
+# The same script adds the new register and gates the staging copy's reset
+# terms on the routed database of release 1.2 and on that of release 1.4, and
+# each layout is finished as a flow variant of its own.
+RING_RESET_FILES := flow/eco_ring_reset.tcl flow/set_rc.tcl
+ECO3_VARIANT := eco3
+ECO3_RESULTS := $(LAYOUT)/results/asap7/detpost/$(ECO3_VARIANT)
+ECO3_REPORTS := $(LAYOUT)/reports/asap7/detpost/$(ECO3_VARIANT)
+ECO3_LOGS := $(LAYOUT)/logs/asap7/detpost/$(ECO3_VARIANT)
+ORFS_ECO3 := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(SETUP))/flow/config.mk \
+  WORK_HOME=$(abspath $(LAYOUT)) FLOW_VARIANT=$(ECO3_VARIANT) OPENROAD_EXE=$(ROUTER) NUM_CORES=8 \
+  -o $(abspath $(ECO3_RESULTS))/5_route.odb -o $(abspath $(ECO3_RESULTS))/5_route.sdc
+
+# $(call ring_reset_eco,START,OUTPUT,SDC,REFERENCE,REPORTS,RESULTS,LOGS,PREFIX,CORES)
+define ring_reset_eco
+rm -rf $(6) $(5) $(7)
+mkdir -p $(6) $(5) $(7)
+@# The flow's final stage reads the constraints of the routed stage.
+printf 'set ::flow_scan_free 1\nset ::clock_tree_built 1\nsource %s\n' $(abspath $(3)) > $(6)/5_route.sdc
+DATABASE=$(abspath $(1)) OUTPUT=$(abspath $(2)) SDC=$(abspath $(3)) REFERENCE_REGISTERS=$(abspath $(4))/registers.tsv \
+  SPEF=$(abspath $(6))/5_route.spef REPORTS=$(abspath $(5)) HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PREFIX=$(8) \
+  CHAIN_REPORT=$(abspath $(5))/scan_chains.txt CHAIN_LISTING=$(abspath $(6))/scan_chains.tsv \
+  CHANGES=$(abspath $(5))/eco_changes.txt NUM_CORES=$(9) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  SET_RC=$(abspath $(SETUP))/flow/set_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(call router_script,$(SETUP)/flow/eco_ring_reset.tcl) 2>&1 | tee $(7)/5_6_eco_ring_reset.log
+endef
+
+.PHONY: eco3 eco3-final grade-eco2 grade-eco2-final
+eco3: $(ECO3_RESULTS)/5_route.odb
+eco3-final: $(ECO3_RESULTS)/6_final.gds
+
+$(ECO3_RESULTS)/5_route.odb: $(ECO2_RESULTS)/5_route.odb $(ECO3_SYNTH)/detpost.v $(addprefix $(SETUP)/,$(RING_RESET_FILES))
+	$(call ring_reset_eco,$<,$@,$(ECO3_FUNC_SDC),$(ECO3_SYNTH),$(ECO3_REPORTS),$(ECO3_RESULTS),$(ECO3_LOGS),eco3,8)
+
+$(ECO3_RESULTS)/6_final.gds: $(ECO3_RESULTS)/5_route.odb
+	rm -f $(ECO3_RESULTS)/6_*
+	$(ORFS_ECO3) finish
+
+GRADE_ECO2_VARIANT := grade1634_eco2
+GRADE_ECO2_RESULTS := $(LAYOUT)/results/asap7/detpost/$(GRADE_ECO2_VARIANT)
+GRADE_ECO2_REPORTS := $(LAYOUT)/reports/asap7/detpost/$(GRADE_ECO2_VARIANT)
+GRADE_ECO2_LOGS := $(LAYOUT)/logs/asap7/detpost/$(GRADE_ECO2_VARIANT)
+GRADE_ECO2_CORES ?= 8
+ORFS_GRADE_ECO2 := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(SETUP))/flow/config_1634_eco1.mk \
+  WORK_HOME=$(abspath $(LAYOUT)) FLOW_VARIANT=$(GRADE_ECO2_VARIANT) OPENROAD_EXE=$(ROUTER) NUM_CORES=$(GRADE_ECO2_CORES) \
+  SYNTH_NETLIST_FILES=$(abspath $(GRADE_RESULTS))/1_2_yosys.v \
+  -o $(abspath $(GRADE_ECO2_RESULTS))/5_route.odb -o $(abspath $(GRADE_ECO2_RESULTS))/5_route.sdc
+
+grade-eco2: $(GRADE_ECO2_RESULTS)/5_route.odb
+grade-eco2-final: $(GRADE_ECO2_RESULTS)/6_final.gds
+
+$(GRADE_ECO2_RESULTS)/5_route.odb: $(LEAKAGE_RESULTS)/5_route.odb $(GRADE_ECO2_SYNTH)/detpost.v \
+  $(addprefix $(SETUP)/,$(RING_RESET_FILES))
+	$(call ring_reset_eco,$<,$@,$(GRADE_FUNC_SDC),$(GRADE_ECO2_SYNTH),$(GRADE_ECO2_REPORTS),$(GRADE_ECO2_RESULTS),$(GRADE_ECO2_LOGS),grade_eco2,$(GRADE_ECO2_CORES))
+
+$(GRADE_ECO2_RESULTS)/6_final.gds: $(GRADE_ECO2_RESULTS)/5_route.odb \
+  $(addprefix $(SETUP)/,flow/config.mk flow/config_1634.mk flow/config_1634_eco1.mk flow/set_rc.tcl)
+	rm -f $(GRADE_ECO2_RESULTS)/6_*
+	$(ORFS_GRADE_ECO2) finish
+
+ECO3_ROUTED_DEF := $(LAYOUT)/detpost_eco3_routed.def
+ECO3_SPEF := $(LAYOUT)/eco3_check_route.spef
+$(LAYOUT)/detpost_eco3_routed.odb: $(ECO3_RESULTS)/5_route.odb
+	cp $< $@
+
+GRADE_ECO2_ROUTED_DEF := $(LAYOUT)/detpost_grade_eco2_routed.def
+GRADE_ECO2_SPEF := $(LAYOUT)/grade_eco2_check_route.spef
+$(LAYOUT)/detpost_grade_eco2_routed.odb: $(GRADE_ECO2_RESULTS)/5_route.odb
+	cp $< $@
+
+.PHONY: check-route-eco3 check-route-grade-eco2 equivalence-eco3 equivalence-grade-eco2
+check-route-eco3: $(ECO3_RESULTS)/5_route.odb
+	DATABASE=$(abspath $<) PENDING=signoff/pending REPORTS=$(abspath $(ECO3_REPORTS)) SDC=$(ECO3_FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SPEF=$(abspath $(ECO3_SPEF)) $(call router_script,flow/check_route.tcl) | tee $(LAYOUT)/eco3_check_route.log
+
+check-route-grade-eco2: $(GRADE_ECO2_RESULTS)/5_route.odb
+	DATABASE=$(abspath $<) PENDING=signoff/pending REPORTS=$(abspath $(GRADE_ECO2_REPORTS)) SDC=$(GRADE_FUNC_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(abspath $(GRADE_ECO2_SPEF)) $(call router_script,flow/check_route.tcl) \
+	  | tee $(LAYOUT)/grade_eco2_check_route.log
+
+# Each routed netlist against its patched RTL.
+# $(call prove_routed,DIR,DATABASE,RTL,STAGES)
+define prove_routed
+rm -rf $(1) && mkdir -p $(1)/inputs
+DATABASE=$(abspath $(2)) NETLIST=$(abspath $(1))/inputs/routed.v REMOVE_PORTS=scan_out \
+  $(call router_script,flow/write_netlist.tcl)
+$(call reference,$(1)/inputs/reference.v,$(3))
+$(call equivalence_job,$(1),$(4))
+cd "$$(realpath $(1))" && $(call prove,job.yaml)
+endef
+equivalence-eco3: $(ECO3_RESULTS)/5_route.odb $(ECO3_SYNTH)/detpost.v
+	$(call prove_routed,$(BUILD)/equivalence_eco3,$<,$(ECO3_RTL),$(ECO3_SYNTH)/stages)
+
+equivalence-grade-eco2: $(GRADE_ECO2_RESULTS)/5_route.odb $(GRADE_ECO2_SYNTH)/detpost.v
+	$(call prove_routed,$(BUILD)/equivalence_grade_eco2,$<,$(GRADE_ECO2_RTL),$(GRADE_ECO2_SYNTH)/stages)
+
+# The views of release 1.5: the hand-off of each of its two layouts.
+ECO3_VIEWS := $(BUILD)/views_1.5
+GRADE_ECO2_VIEWS := $(BUILD)/views_1.5_grade
+.PHONY: views-1.5 views-1.5-grade
+views-1.5: $(call view_files,$(ECO3_VIEWS))
+views-1.5-grade: $(call view_files,$(GRADE_ECO2_VIEWS))
+$(eval $(call view_rules,$(ECO3_VIEWS),$(ECO3_RESULTS)/5_route.odb,$(ECO3_RESULTS)/6_final.gds,$(ECO3_SOURCE)/constraints))
+$(eval $(call view_rules,$(GRADE_ECO2_VIEWS),$(GRADE_ECO2_RESULTS)/5_route.odb,$(GRADE_ECO2_RESULTS)/6_final.gds,grade_1634/constraints))
 
 # SIGN-OFF
 .PHONY: ci signoff clean
@@ -714,7 +884,9 @@ signoff_run = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff run $(1) -j $(SIGN
 signoff: final views-1.0 $(LAYOUT)/detpost_routed.def $(LAYOUT)/detpost_placed.def check-route \
   eco-final views-1.1 $(ECO_ROUTED_DEF) check-route-eco eco2-final views $(ECO2_ROUTED_DEF) check-route-eco2 \
   grade-final views-1.3 $(GRADE_ROUTED_DEF) $(GRADE_PLACED_DEF) check-route-grade \
-  leakage-final views-1.4 $(LEAKAGE_ROUTED_DEF) check-route-leakage
+  leakage-final views-1.4 $(LEAKAGE_ROUTED_DEF) check-route-leakage \
+  eco3-final views-1.5 $(ECO3_ROUTED_DEF) check-route-eco3 \
+  grade-eco2-final views-1.5-grade $(GRADE_ECO2_ROUTED_DEF) check-route-grade-eco2
 	status=0; \
 	{ $(MAKE) checks check-floorplan CLOCK_SLOW_SPEF=$(LAYOUT)/check_route.spef CLOCK_FAST_SPEF=$(LAYOUT)/check_route.spef \
 	  POWER_SPEF=$(LAYOUT)/check_route.spef MODEL_VIEWS=$(BASE_VIEWS); } > $(BUILD)/checks_1.0.log 2>&1 & base=$$!; \
@@ -746,14 +918,45 @@ signoff: final views-1.0 $(LAYOUT)/detpost_routed.def $(LAYOUT)/detpost_placed.d
 	  RESET_NETLIST=$(LEAKAGE_CHECKS)/scan/detpost_stitched.v CLOCK_SLOW_SPEF=$(LEAKAGE_SPEF) CLOCK_FAST_SPEF=$(LEAKAGE_SPEF) \
 	  POWER_SPEF=$(LEAKAGE_SPEF) POWER_CONSTRAINTS=$(GRADE_FUNC_SDC) POWER_PERIOD_NS=$(GRADE_PERIOD_NS) \
 	  MODEL_VIEWS=$(LEAKAGE_VIEWS) MODEL_PERIOD_BOUND=1 MODEL_CORE_PERIOD=612; } > $(BUILD)/checks_1.4.log 2>&1 & leakage=$$!; \
-	for job in $$base $$eco1 $$eco2 $$grade $$leakage; do wait $$job || status=1; done; \
-	cat $(BUILD)/checks_1.0.log $(BUILD)/checks_1.1.log $(BUILD)/checks_1.2.log $(BUILD)/checks_1.3.log $(BUILD)/checks_1.4.log; \
+	{ $(MAKE) checks-1.5; } > $(BUILD)/checks_1.5.log 2>&1 & eco3=$$!; \
+	{ $(MAKE) checks-1.5-grade; } > $(BUILD)/checks_1.5_grade.log 2>&1 & grade_eco2=$$!; \
+	for job in $$base $$eco1 $$eco2 $$grade $$leakage $$eco3 $$grade_eco2; do wait $$job || status=1; done; \
+	cat $(BUILD)/checks_1.0.log $(BUILD)/checks_1.1.log $(BUILD)/checks_1.2.log $(BUILD)/checks_1.3.log $(BUILD)/checks_1.4.log \
+	  $(BUILD)/checks_1.5.log $(BUILD)/checks_1.5_grade.log; \
 	$(call signoff_run,$(SIGNOFF_CONFIG)) || status=1; \
 	$(call signoff_run,$(ECO_SIGNOFF_CONFIG)) || status=1; \
 	$(call signoff_run,$(ECO2_SIGNOFF_CONFIG)) || status=1; \
 	$(call signoff_run,$(GRADE_SIGNOFF_CONFIG)) || status=1; \
 	$(call signoff_run,$(LEAKAGE_SIGNOFF_CONFIG)) || status=1; \
+	$(call signoff_run,$(ECO3_SIGNOFF_CONFIG)) || status=1; \
+	$(call signoff_run,$(GRADE_ECO2_SIGNOFF_CONFIG)) || status=1; \
 	exit $$status
+
+# The own checks of each layout of release 1.5, all run, failing at the end.
+ECO3_CHECKS := $(BUILD)/checks/eco3
+GRADE_ECO2_CHECKS := $(BUILD)/checks/grade_eco2
+ECO3_SIGNOFF_CONFIG := signoff/detpost_eco3.toml
+GRADE_ECO2_SIGNOFF_CONFIG := signoff/detpost_1634_eco2.toml
+.PHONY: checks-1.5 checks-1.5-grade
+checks-1.5: eco3-final views-1.5 $(ECO3_ROUTED_DEF) check-route-eco3
+	$(MAKE) --keep-going reset-check slvt-share scan-shift reset-check-netlist idle-power clock-report check-model \
+	  check-floorplan equivalence-eco3 CHECKS=$(ECO3_CHECKS) RESET_RTL=$(ECO3_SOURCE)/rtl SLVT_DESIGN=$(ECO3_ROUTED_DEF) \
+	  CLOCK_DESIGN=$(ECO3_ROUTED_DEF) FLOORPLAN_DEF=$(ECO3_ROUTED_DEF) FLOORPLAN_CHAINS=$(ECO3_REPORTS)/scan_chains.txt \
+	  SCAN_DATABASE=$(ECO3_RESULTS)/5_route.odb SCAN_REPORT=$(ECO3_REPORTS)/scan_chains.txt \
+	  SCAN_LISTING=$(ECO3_RESULTS)/scan_chains.tsv RESET_NETLIST=$(ECO3_CHECKS)/scan/detpost_stitched.v \
+	  CLOCK_SLOW_SPEF=$(ECO3_SPEF) CLOCK_FAST_SPEF=$(ECO3_SPEF) POWER_SPEF=$(ECO3_SPEF) POWER_CONSTRAINTS=$(ECO3_FUNC_SDC) \
+	  MODEL_VIEWS=$(ECO3_VIEWS) MODEL_PERIOD_BOUND=1
+
+checks-1.5-grade: grade-eco2-final views-1.5-grade $(GRADE_ECO2_ROUTED_DEF) check-route-grade-eco2
+	$(MAKE) --keep-going reset-check slvt-share scan-shift reset-check-netlist idle-power clock-report check-model \
+	  check-floorplan equivalence-grade-eco2 leakage-report CHECKS=$(GRADE_ECO2_CHECKS) RESET_RTL=$(GRADE_ECO2_SOURCE)/rtl \
+	  SLVT_DESIGN=$(GRADE_ECO2_ROUTED_DEF) CLOCK_DESIGN=$(GRADE_ECO2_ROUTED_DEF) CLOCK_SDC=$(GRADE_FUNC_SDC) \
+	  FLOORPLAN_DEF=$(GRADE_ECO2_ROUTED_DEF) FLOORPLAN_CHAINS=$(GRADE_ECO2_REPORTS)/scan_chains.txt \
+	  SCAN_DATABASE=$(GRADE_ECO2_RESULTS)/5_route.odb SCAN_REPORT=$(GRADE_ECO2_REPORTS)/scan_chains.txt \
+	  SCAN_LISTING=$(GRADE_ECO2_RESULTS)/scan_chains.tsv RESET_NETLIST=$(GRADE_ECO2_CHECKS)/scan/detpost_stitched.v \
+	  CLOCK_SLOW_SPEF=$(GRADE_ECO2_SPEF) CLOCK_FAST_SPEF=$(GRADE_ECO2_SPEF) POWER_SPEF=$(GRADE_ECO2_SPEF) \
+	  POWER_CONSTRAINTS=$(GRADE_FUNC_SDC) POWER_PERIOD_NS=$(GRADE_PERIOD_NS) LEAKAGE_LAYOUT=$(GRADE_ECO2_VARIANT) \
+	  MODEL_VIEWS=$(GRADE_ECO2_VIEWS) MODEL_PERIOD_BOUND=1 MODEL_CORE_PERIOD=612
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/stamps $(BUILD)/views $(BUILD)/views_1.0 $(BUILD)/views_1.1 \
