@@ -297,7 +297,9 @@ Clocks
 
 ``core_clk`` runs at 673 ps (1.485 GHz) and ``ring_clk`` at 10 ns, and the
 two are asynchronous. The block crosses between them by itself
-(``doc/interface.rst``, *Register ring*). In shift mode both clocks run at
+(``doc/interface.rst``, *Register ring*). ``ring_clk`` may stop while no
+command, ring reset or transfer is in progress (``busy`` 0), and the core
+runs on without it. In shift mode both clocks run at
 5 ns (200 MHz).
 
 The clock report (``make clock-report`` on the layout of 1.2 in the make
@@ -390,20 +392,27 @@ reset* and *Ring reset*.
 ==========  ===============================  ===============================  ==================================
 domain      entry                            exit                             first acceptance
 ==========  ===============================  ===============================  ==================================
-core        ``core_rst_n`` low, the core     ``core_rst_n`` high, the core    ``npu_ready`` rises on the first
-            in reset from the second or      out of reset from the second     edge out of reset, and a beat with
-            third ``core_clk`` edge after    or third edge after the rise     ``npu_sof`` is taken on the next
-            the fall
+core        ``core_rst_n`` low, the core     ``core_rst_n`` high, the core    ``npu_ready`` rises on the third
+            in reset from the second         out of reset from the second     edge after the first that samples
+            ``core_clk`` edge that samples   edge that samples it high        ``core_rst_n`` high (the fourth if
+            it low                                                            the rise resolves late), and a
+                                                                              beat with ``npu_sof`` is taken on
+                                                                              the next
 ring        ``ring_rst_n`` low at a          ``ring_rst_n`` high at a         a command is taken on the first
             ``ring_clk`` edge                ``ring_clk`` edge                edge with ``ring_rst_n`` high
 ==========  ===============================  ===============================  ==================================
 
-``core_rst_n`` must therefore stay low for at least three ``core_clk``
-edges. In the 1.634 GHz grade the clock gates take the reset from a
-synchronizer of their own, and either chain may resolve the fall or the
-rise one edge apart from the other; two ``core_clk`` periods (1.224 ns) low
-is the least that always leaves both chains an edge in common, and three
-edges cover it. The SoC must keep glitches and pulses shorter than that off
+After power-up the ring must be reset, with ``ring_clk`` running, before
+``core_rst_n`` rises: a ring that was never reset can hold a random
+``req``, which the core takes as a pending transfer of a random hold
+register, and a later ring reset leaves the staging copy as it is.
+
+``core_rst_n`` must stay low for at least two ``core_clk`` periods, which
+resets the whole block also where the pulse holds only two edges. In the
+1.634 GHz grade the clock gates take the reset from a synchronizer of
+their own, and either chain may resolve the fall or the rise one edge
+apart from the other; two periods (1.224 ns) low is the least that always
+leaves both chains an edge in common. The SoC must keep glitches and pulses shorter than that off
 ``core_rst_n`` (filter or stretch them): a short pulse that only the
 logic's chain resolves resets the free-clock registers and leaves the
 configuration, egress and state machines of an idle core as they were
@@ -412,8 +421,9 @@ in reset ``npu_ready`` and ``det_valid`` are low, and the first record after
 it has ``first`` set. A
 core reset leaves the ring as it was, and a ring reset leaves the staging and
 active configuration as they were. In the four-state reset simulation
-(``runs/reset_check_det_last.rst``) ``npu_ready`` rose at core cycle 12 with
-the reset released after cycle 8.
+(``runs/reset_check_det_last.rst``) the bench raises ``core_rst_n`` after
+core edge 8, the first edge that samples it high is edge 9, and
+``npu_ready`` rises on edge 12, the third after it.
 
 Scan
 ----

@@ -82,9 +82,11 @@ Frames
   frame is open, and ends with the accepted beat that has ``npu_eof``
   high. One beat may carry both marks.
 * ``npu_ready`` falls on the edge that accepts the frame's ``npu_eof``
-  beat. It rises again on the first or second edge after the frame's
-  summary record has entered the egress FIFO. While it is low,
-  ``npu_valid`` may be high; no beat is taken.
+  beat. With the egress empty it rises again on the edge on which the
+  frame's summary first shows with ``det_valid`` high. When five records
+  already wait at a stalled port, it rises on the second edge after the
+  transfer that makes room for the summary. While it is low, ``npu_valid``
+  may be high; no beat is taken.
 * A beat accepted while no frame is open and without ``npu_sof`` is
   discarded. This covers an NPU that is still in mid-frame after a core
   reset: its beats are dropped until the next ``npu_sof``.
@@ -104,7 +106,9 @@ sof inside a frame  ``npu_sof`` on a beat after the first         mark ignored, 
 survivor overflow   more than 4,096 survivors                     later survivors counted and dropped
 ==================  ============================================  ====================================
 
-A frame always ends with exactly one summary record.
+A frame always ends with exactly one summary record. With no anchors
+(every grid 0) there is no last anchor, so every beat counts as after it:
+the frame sets ``long`` and has no survivors.
 
 Survivors
 ---------
@@ -213,7 +217,8 @@ a kept box of the candidate's own class counts. With it at 1 (class-agnostic)
 every kept box counts whatever its class, so that one object that two
 classes score leaves one box. Otherwise the candidate is kept and a
 detection record is sent. Once 256 boxes are kept, the remaining
-candidates are dropped and the summary follows. The ``ceil(kept/4)`` rate
+candidates are dropped and the summary follows. The dropped candidates
+are not examined and take no cycles under the rate rule. The ``ceil(kept/4)`` rate
 rule and the 10-cycle decision bound are given in the plan; they do not
 change the result, and they are the same in both modes.
 
@@ -301,9 +306,11 @@ output and changes only on ``ring_clk``.
 
 A transfer copies the hold register into the core's staging copy. It is
 in progress from the update until the four-phase handshake has returned
-to idle (``req`` and ``ack`` both low), which takes about four
-``ring_clk`` cycles. The staging copy becomes active at the next frame
-start.
+to idle (``req`` and ``ack`` both low). ``req`` rises on the edge that
+takes the update and falls on the third ``ring_clk`` edge after it. With
+the core out of reset, a capture on the first to fifth ``ring_clk`` edge
+after a taken update reads ``busy`` 1, and from the sixth 0. The staging
+copy becomes active at the next frame start.
 
 Register map
 ~~~~~~~~~~~~
@@ -355,10 +362,11 @@ Core reset
 ~~~~~~~~~~
 
 ``core_rst_n`` is asynchronous at the port. It is synchronized to
-``core_clk`` by two flip-flops, so the core enters reset on the second or
-third edge after the fall and leaves it on the second or third edge
-after the rise. While the core is in reset, ``npu_ready`` and
-``det_valid`` are low. A core reset alone:
+``core_clk`` by two flip-flops, so the core enters reset on the second
+edge that samples it low and leaves it on the second edge that samples it
+high, or one edge later where the first stage resolves late. While the
+core is in reset, ``npu_ready`` and ``det_valid`` are
+low. A core reset alone:
 
 * drops the frame in flight and empties the egress FIFO without sending
   a summary,
@@ -369,13 +377,15 @@ after the rise. While the core is in reset, ``npu_ready`` and
   values,
 * leaves the ring domain as it was.
 
-``npu_ready`` rises on the first edge at which the synchronized reset is
-low, whether or not ``npu_valid`` is high, and a beat with ``npu_sof`` is
-accepted on the next edge. The first record after a core reset has
-``first`` set.
+``npu_ready`` rises on the third ``core_clk`` edge after the first edge
+that samples ``core_rst_n`` high (the fourth if the synchronizer resolves
+the rise late), whether or not ``npu_valid`` is high, and a beat with
+``npu_sof`` is taken on the next edge. The first record after a core reset
+has ``first`` set.
 
 ``core_rst_n`` must stay low for at least two ``core_clk`` periods
-(1.224 ns in the 1.634 GHz grade). The grade synchronizes it twice, on the
+(1.224 ns in the 1.634 GHz grade), which resets the whole block also where
+the pulse holds only two edges. The grade synchronizes it twice, on the
 same edges: once for the synchronous resets (``rst``) and once for the
 enables of the clock gates (``rst_gates``). A first stage that samples the
 fall or the rise inside its window may resolve it one edge early or late,
@@ -396,7 +406,8 @@ Ring reset
 
 ``ring_rst_n`` is synchronous to ``ring_clk`` and is driven with the
 ring's own timing budget. On each edge at which it is low, the chain takes
-its reset value, ``req`` and ``refused`` clear, and commands are ignored.
+the register map's reset values, with bits 429 to 431 at 0, ``req`` and
+``refused`` clear, and commands are ignored.
 The hold register, ``nms_any_class`` included, takes its reset value on
 those edges too, except on an edge at which ``req`` is still high: the core may be copying it then, so
 it resets one edge later. A one-cycle ring reset during a transfer

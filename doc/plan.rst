@@ -68,8 +68,9 @@ Top-k
 ~~~~~
 
 The top-k time times W must stay within 40,000, which is 2,500 cycles
-at W = 16, counted from the edge that accepts the last beat to the first
-detection record. With 4,096 survivors and
+at W = 16, counted from the edge that accepts the ``npu_eof`` beat to the
+first detection record, so that the beats after the last anchor of a long
+frame add to it. With 4,096 survivors and
 K = 1,024 the merge needs eight passes.
 
 =======  ===========  =====================  ============
