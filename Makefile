@@ -319,7 +319,8 @@ equivalence-eco2: $(ECO2_RESULTS)/5_route.odb $(ECO2_SYNTH)/detpost.v
 # The routed picture adds the signal wires and names each macro by its store.
 .PHONY: images
 images: doc/images/detpost_placed.png doc/images/detpost_layout.png doc/images/detpost_congestion.png \
-  doc/images/detpost_eco2.png doc/images/detpost_1634.png doc/images/detpost_1634_eco1.png
+  doc/images/detpost_eco2.png doc/images/detpost_1634.png doc/images/detpost_1634_eco1.png \
+  doc/images/detpost_eco3.png doc/images/detpost_1634_eco2.png
 
 doc/images/detpost_placed.png: $(RESULTS)/6_final.gds flow/images.tcl
 	mkdir -p $(@D)
@@ -823,6 +824,24 @@ views-1.5-grade: $(call view_files,$(GRADE_ECO2_VIEWS))
 $(eval $(call view_rules,$(ECO3_VIEWS),$(ECO3_RESULTS)/5_route.odb,$(ECO3_RESULTS)/6_final.gds,$(ECO3_SOURCE)/constraints))
 $(eval $(call view_rules,$(GRADE_ECO2_VIEWS),$(GRADE_ECO2_RESULTS)/5_route.odb,$(GRADE_ECO2_RESULTS)/6_final.gds,grade_1634/constraints))
 
+# The functional ECO of release 1.5 on each layout: its new cells and the
+# nets that it routed again.
+doc/images/detpost_eco3.png: $(ECO3_RESULTS)/6_final.gds flow/eco_image.tcl
+	mkdir -p $(@D)
+	rm -f $(LAYOUT)/detpost_eco3_full.png
+	DEF=$(abspath $(ECO3_RESULTS))/6_final.def CHANGES=$(abspath $(ECO3_REPORTS))/eco_changes.txt \
+	  PICTURE=$(abspath $(LAYOUT))/detpost_eco3_full.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 flow/eco_image.tcl
+	convert $(LAYOUT)/detpost_eco3_full.png -resize 1000x $@
+
+doc/images/detpost_1634_eco2.png: $(GRADE_ECO2_RESULTS)/6_final.gds flow/eco_image.tcl
+	mkdir -p $(@D)
+	rm -f $(LAYOUT)/detpost_1634_eco2_full.png
+	DEF=$(abspath $(GRADE_ECO2_RESULTS))/6_final.def CHANGES=$(abspath $(GRADE_ECO2_REPORTS))/eco_changes.txt \
+	  PICTURE=$(abspath $(LAYOUT))/detpost_1634_eco2_full.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 flow/eco_image.tcl
+	convert $(LAYOUT)/detpost_1634_eco2_full.png -resize 1000x $@
+
 # SIGN-OFF
 .PHONY: ci signoff clean
 # CI runs every check even after one fails, and fails at the end.
@@ -831,7 +850,7 @@ $(eval $(call view_rules,$(GRADE_ECO2_VIEWS),$(GRADE_ECO2_RESULTS)/5_route.odb,$
 # read are built.
 ci:
 	status=0; rm -f $(BUILD)/ci_grade.failed; \
-	$(MAKE) eco2-source grade-source || status=1; \
+	$(MAKE) eco2-source grade-source eco3-source grade-eco2-source || status=1; \
 	{ $(MAKE) --keep-going grade-route check-route-grade early-grade equivalence-grade GRADE_CORES=6 \
 	    || touch $(BUILD)/ci_grade.failed; \
 	  $(MAKE) --keep-going check-floorplan FLOORPLAN_DEF=$(GRADE_PLACED_DEF) FLOORPLAN_CHAINS=$(GRADE_REPORTS)/scan_chains.txt \
@@ -841,6 +860,10 @@ ci:
 	  $(MAKE) --keep-going leakage-eco check-route-leakage equivalence-leakage LEAKAGE_CORES=6 \
 	    || touch $(BUILD)/ci_grade.failed; \
 	  signoff run $(LEAKAGE_SIGNOFF_CONFIG) --only lock,design -j 6 --out $(BUILD)/signoff/ci_1634_eco1 \
+	    || touch $(BUILD)/ci_grade.failed; \
+	  $(MAKE) --keep-going check-route-grade-eco2 equivalence-grade-eco2 GRADE_ECO2_CORES=6 \
+	    || touch $(BUILD)/ci_grade.failed; \
+	  signoff run $(GRADE_ECO2_SIGNOFF_CONFIG) --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci_1634_eco2 \
 	    || touch $(BUILD)/ci_grade.failed; } > $(BUILD)/ci_grade.log 2>&1 & \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci || status=1; \
 	$(MAKE) --keep-going route check-route equivalence early check-floorplan reset-check scan-shift \
@@ -851,6 +874,10 @@ ci:
 	$(MAKE) --keep-going slvt-share check-floorplan CHECKS=$(ECO2_CHECKS) SLVT_DESIGN=$(ECO2_ROUTED_DEF) \
 	  FLOORPLAN_DEF=$(ECO2_ROUTED_DEF) FLOORPLAN_CHAINS=$(ECO2_REPORTS)/scan_chains.txt || status=1; \
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only design,bench,mutants --out $(BUILD)/signoff/ci_eco2 || status=1; \
+	$(MAKE) --keep-going check-route-eco3 equivalence-eco3 $(ECO3_ROUTED_DEF) || status=1; \
+	$(MAKE) --keep-going slvt-share check-floorplan CHECKS=$(ECO3_CHECKS) SLVT_DESIGN=$(ECO3_ROUTED_DEF) \
+	  FLOORPLAN_DEF=$(ECO3_ROUTED_DEF) FLOORPLAN_CHAINS=$(ECO3_REPORTS)/scan_chains.txt || status=1; \
+	signoff run $(ECO3_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_eco3 || status=1; \
 	$(MAKE) --keep-going survivor-probe || status=1; \
 	wait; cat $(BUILD)/ci_grade.log; \
 	if [ -e $(BUILD)/ci_grade.failed ]; then status=1; fi; \

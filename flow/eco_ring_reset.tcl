@@ -164,8 +164,13 @@ proc chain_lengths {} {
 
 # TIMING FIGURES
 set stage_pins [get_pins {u_ring.stage_*/D}]
+# One path a group comes back, the hold register's bound among them, so the
+# least slack is taken.
 proc figures {label} {
-  set path [lindex [find_timing_paths -to $::stage_pins -path_delay max -corner slow] 0]
+  set path ""
+  foreach candidate [find_timing_paths -to $::stage_pins -path_delay max -corner slow] {
+    if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} { set path $candidate }
+  }
   utl::info FLW 1035 [format "eco_ring_reset: %s: setup %.1f ps, hold %.1f ps, staging copy %.1f ps at SS from %s" \
     $label [worst_slack -max] [worst_slack -min] [get_property $path slack] \
     [get_full_name [get_property $path startpoint]]]
@@ -415,10 +420,14 @@ proc pin_place {iterm} { location [$iterm getInst] }
 proc inst_place {inst} { location $inst }
 
 # The pending term keep | req_sync, rst & pending and idle, from gates
-# beside the request synchronizer. keep takes rst & pending.
+# beside the request synchronizer. keep takes rst & pending. rst is taken
+# through a buffer beside the reset flip-flop, since a load and a wire on the
+# flip-flop itself slow the clock gates' enables, which set the views'
+# minimum period; a leaf of the reset tree arrives too late for the grade.
+set reset_source [gate BUFx2_ASAP7_75t_L [location $reset_flop] [list A [pin_net $reset_flop QN]]]
 set request_n [pin_net $request_flop QN]
 set pending [gate NAND2x2_ASAP7_75t_L $request_place [list A $keep_n B $request_n]]
-set reset_pending [gate AND2x4_ASAP7_75t_L $request_place [list A [pin_net $reset_flop QN] B $pending]]
+set reset_pending [gate AND2x4_ASAP7_75t_L $request_place [list A $reset_source B $pending]]
 set idle [gate AND2x4_ASAP7_75t_L $request_place [list A $keep_n B $request_n]]
 connect $keep D $reset_pending
 
