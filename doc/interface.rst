@@ -377,6 +377,11 @@ low. A core reset alone:
   values,
 * leaves the ring domain as it was.
 
+The pending transfer is kept whatever the reset's length and wherever in
+the handshake the reset begins, also when the ring lowers ``req`` during
+the reset on an ``ack`` that the reset has since cleared. A reset that
+begins after ``req`` has fallen gives the reset values.
+
 ``npu_ready`` rises on the third ``core_clk`` edge after the first edge
 that samples ``core_rst_n`` high (the fourth if the synchronizer resolves
 the rise late), whether or not ``npu_valid`` is high, and a beat with

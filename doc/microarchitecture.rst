@@ -207,7 +207,18 @@ synchronizer of ``req`` on ``clk_free``, and ``ack`` and the staging
 copy on ``clk_core``. The core copies hold to staging when it sees the
 synchronized ``req`` high with ``ack`` low and raises ``ack``; it lowers
 ``ack`` when the synchronized ``req`` is low. The ring lowers ``req`` when
-its synchronized ``ack`` is high. Outputs to u_ctrl: ``stage_cfg``,
+its synchronized ``ack`` is high.
+
+A core reset returns the staging copy to its reset values only when no
+transfer is pending. The flip-flop ``keep`` on ``clk_free`` loads
+``rst & (keep | req_sync)``, so it is high from the first edge of a core
+reset that finds ``req_sync`` high to the end of that reset. While ``rst``
+is high with ``keep`` or ``req_sync`` high, the staging copy takes hold on
+every edge, because the ring can see the ``ack`` that the reset clears and
+lower ``req`` before the reset ends. With both low it takes its reset
+values. Hold then changes only by a ring reset, which gives the reset
+values here too, or by a new update, whose transfer completes after the
+reset. Outputs to u_ctrl: ``stage_cfg``,
 ``stage_any_class``, ``req_sync``, ``ack``; to u_clkrst: ``ring_en``.
 
 ``nms_any_class`` (chain bit 431) has three flip-flops of its own beside
