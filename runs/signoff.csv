@@ -104,3 +104,24 @@ detpost_eco2,synth_cells,82867
 detpost_eco2,timed_endpoints,81926
 detpost_eco2,topk_cycles_times_width,35472
 detpost_eco2,wire_length_um,854047
+detpost_eco3,bench_busy_end_ns,58364
+detpost_eco3,bench_idle_end_ns,79369
+detpost_eco3,bench_ingress_stall_cycles,0
+detpost_eco3,bench_nms_excess_cycles,-59
+detpost_eco3,bench_sort_width,16
+detpost_eco3,bench_survivors,4096
+detpost_eco3,bench_topk_cycles,2217
+detpost_eco3,cell_area_um2,15765.9
+detpost_eco3,core_area_um2,69013.6
+detpost_eco3,die_area_um2,71439.7
+detpost_eco3,excepted_endpoints,1796
+detpost_eco3,exceptions,22
+detpost_eco3,hold_slack_ns,0.008624
+detpost_eco3,max_delays_ns,0.673
+detpost_eco3,period_ns,0.673
+detpost_eco3,power_mw,96.5302
+detpost_eco3,setup_slack_ns,0.015115
+detpost_eco3,synth_cells,82792
+detpost_eco3,timed_endpoints,81930
+detpost_eco3,topk_cycles_times_width,35472
+detpost_eco3,wire_length_um,857089
