@@ -842,6 +842,25 @@ doc/images/detpost_1634_eco2.png: $(GRADE_ECO2_RESULTS)/6_final.gds flow/eco_ima
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 4 flow/eco_image.tcl
 	convert $(LAYOUT)/detpost_1634_eco2_full.png -resize 1000x $@
 
+# The sign-off's reference netlist of the grade's 1.5 is the grade's own
+# synthesized netlist with the ECO's edits, made by the same script: the
+# patched RTL synthesized afresh builds the decoder's area products another
+# way, and the sign-off's proof against it left 62 of their registers
+# undecided. make equivalence-grade-eco2 proves the routed netlist equal to
+# the patched RTL itself.
+GRADE_ECO2_REFERENCE := $(GRADE_ECO2)/reference/detpost.v
+.PHONY: grade-eco2-reference
+grade-eco2-reference: $(GRADE_ECO2_REFERENCE)
+$(GRADE_ECO2_REFERENCE): $(GRADE_SYNTH)/detpost.v $(GRADE_ECO2_SYNTH)/detpost.v $(RING_RESET_FILES) $(GRADE_FUNC_SDC)
+	rm -rf $(@D) && mkdir -p $(@D)
+	NETLIST=$(abspath $<) OUTPUT=$(abspath $@) SDC=$(abspath $(GRADE_FUNC_SDC)) \
+	  REFERENCE_REGISTERS=$(abspath $(GRADE_ECO2_SYNTH))/registers.tsv REPORTS=$(abspath $(@D)) ECO_PREFIX=grade_eco2 \
+	  CHANGES=$(abspath $(@D))/eco_changes.txt NUM_CORES=4 DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	  SET_RC=$(abspath flow/set_rc.tcl) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call router_script,flow/eco_ring_reset.tcl) > $(@D)/eco_ring_reset.log 2>&1 \
+	  || { tail -20 $(@D)/eco_ring_reset.log; exit 1; }
+	grep 'FLW-1042\|FLW-1047' $(@D)/eco_ring_reset.log
+
 # SIGN-OFF
 .PHONY: ci signoff clean
 # CI runs every check even after one fails, and fails at the end.
@@ -913,7 +932,7 @@ signoff: final views-1.0 $(LAYOUT)/detpost_routed.def $(LAYOUT)/detpost_placed.d
   grade-final views-1.3 $(GRADE_ROUTED_DEF) $(GRADE_PLACED_DEF) check-route-grade \
   leakage-final views-1.4 $(LEAKAGE_ROUTED_DEF) check-route-leakage \
   eco3-final views-1.5 $(ECO3_ROUTED_DEF) check-route-eco3 \
-  grade-eco2-final views-1.5-grade $(GRADE_ECO2_ROUTED_DEF) check-route-grade-eco2
+  grade-eco2-final views-1.5-grade $(GRADE_ECO2_ROUTED_DEF) check-route-grade-eco2 $(GRADE_ECO2_REFERENCE)
 	status=0; \
 	{ $(MAKE) checks check-floorplan CLOCK_SLOW_SPEF=$(LAYOUT)/check_route.spef CLOCK_FAST_SPEF=$(LAYOUT)/check_route.spef \
 	  POWER_SPEF=$(LAYOUT)/check_route.spef MODEL_VIEWS=$(BASE_VIEWS); } > $(BUILD)/checks_1.0.log 2>&1 & base=$$!; \

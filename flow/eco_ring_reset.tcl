@@ -14,7 +14,18 @@ foreach {corner suffix} {slow SS fast FF} {
     read_liberty -corner $corner $platform/lib/NLDM/$memory.lib
   }
 }
-read_db $::env(DATABASE)
+# With NETLIST set, the same edits are made to a synthesized netlist, which
+# has no places, wires or scan chains, and the result is written as Verilog.
+set netlist_only [info exists ::env(NETLIST)]
+if {$netlist_only} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour {L SL R} { read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
+  foreach memory {fakeram7_256x256 fakeram_256x128 fakeram7_64x256} { read_lef $platform/lef/$memory.lef }
+  read_verilog $::env(NETLIST)
+  link_design detpost
+} else {
+  read_db $::env(DATABASE)
+}
 source $::env(SET_RC)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -28,9 +39,11 @@ proc read_extraction {} {
     read_spef -corner $corner $::env(SPEF)
   }
 }
-read_extraction
 # Scan enable is held off, as in the route check and at sign-off.
-set ::clock_tree_built 1
+if {!$netlist_only} {
+  read_extraction
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 
 # NETLIST QUERIES
@@ -176,8 +189,10 @@ proc figures {label} {
     [get_full_name [get_property $path startpoint]]]
 }
 figures "start"
-set start_lengths [chain_lengths]
-utl::info FLW 1036 "eco_ring_reset: chain lengths at the start: $start_lengths"
+if {!$netlist_only} {
+  set start_lengths [chain_lengths]
+  utl::info FLW 1036 "eco_ring_reset: chain lengths at the start: $start_lengths"
+}
 
 # Cells and their places are noted first, so that only the nets whose pins
 # were changed lose their wires.
@@ -189,6 +204,7 @@ proc cell_places {} {
   }
   return $places
 }
+if {!$netlist_only} {
 set before [cell_places]
 # RVT cells have an implant layer of their own, and the fill beside them
 # must have it too, so where the database holds RVT cells the RVT twins of
@@ -214,6 +230,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -clock M4-M7
 set_routing_layers -signal M2-M7
 global_route -start_incremental
+}
 
 # EDITS
 set added {}
@@ -279,9 +296,9 @@ set stage_flops {}
 foreach inst [$block getInsts] {
   if {[string match {u_ring.stage_*} [$inst getName]] && [register_cell $inst]} { lappend stage_flops $inst }
 }
-set keep [new_cell SDFHx1_ASAP7_75t_L $request_place $keep_name]
+set keep [new_cell [expr {$netlist_only ? "DFFHQNx1_ASAP7_75t_L" : "SDFHx1_ASAP7_75t_L"}] $request_place $keep_name]
 connect $keep CLK [pin_net $request_flop CLK]
-connect $keep SE [pin_net $request_flop SE]
+if {!$netlist_only} { connect $keep SE [pin_net $request_flop SE] }
 set keep_n [new_net]
 connect $keep QN $keep_n
 utl::info FLW 1039 "eco_ring_reset: $keep_name on clock net [[pin_net $request_flop CLK] getName],\
@@ -500,6 +517,7 @@ foreach inst $added {
   }
 }
 
+if {!$netlist_only} {
 # SCAN
 # keep ends the core chain of the lower length whose end is nearest, so that
 # the core chains stay within one flip-flop of each other.
@@ -626,6 +644,8 @@ close $report
 close $listing
 utl::info FLW 1049 "eco_ring_reset: chain lengths at the end: [chain_lengths]"
 
+}
+
 set changes [open $::env(CHANGES) w]
 foreach inst $added {
   lassign [$inst getLocation] x y
@@ -636,4 +656,8 @@ foreach net $touched {
   puts $changes "net [$net getName] [llength [$net getITerms]]"
 }
 close $changes
-write_db $::env(OUTPUT)
+if {$netlist_only} {
+  write_verilog $::env(OUTPUT)
+} else {
+  write_db $::env(OUTPUT)
+}

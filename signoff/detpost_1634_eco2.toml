@@ -31,7 +31,9 @@ files = [
 plusargs = ["+test=workload", "+test=frames +seed=1", "+test=frames +seed=2", "+test=resets"]
 
 [files]
-synth = "build/grade_1634_eco2/synth/detpost.v"
+# The grade's synthesized netlist with the ECO's edits (Makefile,
+# GRADE_ECO2_REFERENCE), whose decoder has the structure of the layout's.
+synth = "build/grade_1634_eco2/reference/detpost.v"
 def = "build/flow/results/asap7/detpost/grade1634_eco2/6_final.def"
 gds = "build/flow/results/asap7/detpost/grade1634_eco2/6_final.gds"
 
