@@ -62,6 +62,27 @@ detpost_1634_eco1,synth_cells,82944
 detpost_1634_eco1,timed_endpoints,82638
 detpost_1634_eco1,topk_cycles_times_width,35472
 detpost_1634_eco1,wire_length_um,867719
+detpost_1634_eco2,bench_busy_end_ns,54272
+detpost_1634_eco2,bench_idle_end_ns,75277
+detpost_1634_eco2,bench_ingress_stall_cycles,0
+detpost_1634_eco2,bench_nms_excess_cycles,-59
+detpost_1634_eco2,bench_sort_width,16
+detpost_1634_eco2,bench_survivors,4096
+detpost_1634_eco2,bench_topk_cycles,2217
+detpost_1634_eco2,cell_area_um2,15519.7
+detpost_1634_eco2,core_area_um2,69013.6
+detpost_1634_eco2,die_area_um2,71439.7
+detpost_1634_eco2,excepted_endpoints,1804
+detpost_1634_eco2,exceptions,22
+detpost_1634_eco2,hold_slack_ns,0.006114
+detpost_1634_eco2,max_delays_ns,0.612
+detpost_1634_eco2,period_ns,0.612
+detpost_1634_eco2,power_mw,104.165
+detpost_1634_eco2,setup_slack_ns,0.009506
+detpost_1634_eco2,synth_cells,83006
+detpost_1634_eco2,timed_endpoints,82642
+detpost_1634_eco2,topk_cycles_times_width,35472
+detpost_1634_eco2,wire_length_um,870150
 detpost_eco1,bench_busy_end_ns,58364
 detpost_eco1,bench_idle_end_ns,79369
 detpost_eco1,bench_ingress_stall_cycles,0
