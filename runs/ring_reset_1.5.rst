@@ -123,3 +123,48 @@ The views of 1.2 gave 662.7 and 462.2 ps on the same build, and those of
 1.4 gave 600.4 and 425.2 ps in the make signoff of release 1.4
 (``README.rst``). The grade's SS view is 5.0 ps slower and stays 6.6 ps
 inside the period; we did not trace which path the view takes it from.
+
+Sign-off
+--------
+
+``signoff run signoff/detpost_eco3.toml --record -j 12`` on the same
+build, 22:10 to 23:04, ended ``SIGNOFF PASS detpost_eco3: 30 passed``. The
+frozen check found ports, pins, outline, placement and clock tree as in
+1.2, with ``keep`` the one new sink, and counted 109 cells added, none
+moved or removed, and 155 nets routed again. Its bench ran the reset
+trials in the ``+test=resets +reset_update`` run, 16 of 16 runs passed.
+
+The first run of ``signoff/detpost_1634_eco2.toml --record`` on the same
+build, 22:59 to 23:49, ended ``SIGNOFF FAIL``: 29 groups passed and
+``equiv`` failed with 62 of 19,553 registers undecided, all in the
+decoder's area products::
+
+    ERROR equiv        5 of 6 items passed, 2296 s
+            error registers: 62 of 19553 registers' next states are undecided: u_decode.u_area.part_0_17[10], ...
+
+Its reference was the patched RTL synthesized afresh, which came out 664
+cells larger than the grade's own synthesis and builds those products
+another way; the layout keeps the grade's. The 1.2 copy's new synthesis
+had kept its decoder, and ``detpost_eco3`` passed ``equiv`` against it.
+The grade's reference is now the grade's own synthesized netlist with the
+ECO's edits, made by the same script with ``NETLIST`` set (``make
+grade-eco2-reference``; 47 gated reset terms, since that netlist has no
+repair buffers). The sign-off then compares the layout with a netlist that
+the same edits made, so the proof that the edits are right rests on ``make
+equivalence-grade-eco2`` (the routed netlist against the patched RTL,
+EQUIVALENT) and on the sign-off's ``rtl`` check, which passed in both runs.
+``signoff --only equiv,size`` with the new reference passed in 115 s.
+
+``signoff run signoff/detpost_1634_eco2.toml --record -j 14`` with that
+reference, 23:56 to 00:46, ended ``SIGNOFF PASS detpost_1634_eco2: 30
+passed``: setup +9.5 ps, hold +6.1 ps, 98 cells added, none moved or
+removed, 152 nets routed again, leakage 1.98 mW, mutants 96.7% and 90%
+with the survivors of 1.4 (1, 103 and 109, which ``make survivor-probe``
+covers), and 369 of 61,498 points of the RTL check on random cycles.
+
+In both runs the sign-off's ``gatesim`` ran the reset trials (the run
+``test=resets,reset_update``) on the reference and on the final netlist,
+from three random starts and from all ones, and they passed.
+
+Not run: ``--release`` runs of either configuration, and a ``make signoff``
+of all seven configurations in one piece.

@@ -50,6 +50,13 @@ run                                stage         WNS        TNS        hold     
 ``make signoff`` 1.4 (20:07)       route check   +14.6 ps   0          +6.1 ps   \-        0    \-
 `release_1.4.rst`_ (00:08)         sign-off      +14.6 ps   0          +6.1 ps   \-        0    15,510 um2
 ``make ci`` 1.4 (03:11)            route check   +14.6 ps   0          +6.1 ps   \-        0    \-
+`ring_reset_1.5.rst`_ 1.2, 1       function ECO  +10.3 ps   0          +8.7 ps   \-        0    \-
+`ring_reset_1.5.rst`_ 1.4, 2       function ECO  -75.8 ps   \-         +6.1 ps   \-        \-   \-
+`ring_reset_1.5.rst`_ 1.2, 3       function ECO  +10.3 ps   0          +8.7 ps   \-        0    \-
+`ring_reset_1.5.rst`_ 1.4, 3       function ECO  +13.8 ps   0          +6.1 ps   \-        0    \-
+``signoff --record`` 1.5 (23:04)   sign-off      +15.1 ps   0          +8.6 ps   \-        0    15,766 um2
+``signoff`` 1.5 grade (23:49)      sign-off      failed     \-         \-        \-        \-   \-
+``signoff`` 1.5 grade (00:46)      sign-off      +9.5 ps    0          +6.1 ps   \-        0    15,520 um2
 =================================  ============  =========  =========  ========  ========  ===  ==========
 
 The runs A to P of ``floorplan_congestion.rst`` moved the run buffers
@@ -115,6 +122,14 @@ it with the same figures, and ``release_1.4.rst`` has the release run on
 that build. The row of 03:11 is the leakage part of ``make ci``
 in a fresh clone of ``e375621``, on the grade's layout that CI routes itself.
 
+The rows of ``ring_reset_1.5.rst`` are the ring reset ECO of release 1.5.
+Run 1 on 1.2 met flat timing but put the SS view at 681.7 ps, and run 2 on
+1.4 took ``rst`` from a leaf of the reset tree and missed setup at the
+staging copy (the ECO's own extraction, so no TNS). Runs 3 are the released
+stage, with their route checks. The grade's first sign-off run failed
+``equiv`` only, against a reference that had been synthesized afresh; the
+record gives the cause and the change of reference.
+
 The run of 19:25 repeated that of 18:59 after a change to the comments of the
 constraints, and gave the same figures. The run of 18:36 was timed only by its
 own ECO, on the flow's constraints and before the route check read the SPEF
@@ -137,3 +152,4 @@ registers, which the route check does not cover.
 .. _release_1.2.rst: release_1.2.rst
 .. _leakage_1634.rst: leakage_1634.rst
 .. _release_1.4.rst: release_1.4.rst
+.. _ring_reset_1.5.rst: ring_reset_1.5.rst
