@@ -10,10 +10,11 @@ the top level what it needs to place, supply, clock and time the copies.
 Port behaviour, formats and the register map are in ``doc/interface.rst``
 (*detpost interface*), which we cite by section rather than repeat.
 
-This is release 1.3, which adds a second layout of the 1.2 function for
-the SoC's 1.634 GHz grade (*Speed grade 1.634 GHz*, below). Everything else
-in these notes is that of release 1.2 and holds for the grade unless that
-section says otherwise.
+Release 1.3 adds a second layout of the 1.2 function for the SoC's
+1.634 GHz grade (*Speed grade 1.634 GHz*, below), and releases 1.4 and 1.5
+change the layouts as their own sections say. Everything else in these
+notes is that of release 1.2 and holds for the grade unless a section says
+otherwise.
 
 Release 1.2's layout is that of release 1.1 with the cells of
 one new ring field added by a functional ECO (*Changes since release 1.1*,
@@ -559,3 +560,25 @@ sees change:
   1.04 mW against 2.75 mW.
 * The netlist names RVT masters, so the top's timing and power runs must read
   the kit's RVT Liberty as well.
+
+Release 1.5
+-----------
+
+``detpost_eco3`` takes the place of release 1.2's layout and
+``detpost_1634_eco2`` that of release 1.4. Each is its predecessor with
+109 and 98 cells added in free sites and 155 and 152 nets routed again;
+no cell moved or was removed, and pins, pin order, outline and clock tree
+are unchanged (the sign-off's frozen check). The LEF of 1.5 at 1.485 GHz is
+byte for byte that of 1.2 (``make views-1.5`` against ``make views``). What
+the top sees change:
+
+* A core reset keeps a pending configuration transfer
+  (``doc/interface.rst``, *Core reset*). Software written for the earlier
+  releases, which had to write the ring again after a core reset, still
+  works.
+* The Liberty views: core_clk's minimum period is 662.7 ps at SS and
+  462.4 ps at FF for 1.5 at 1.485 GHz (1.2: 662.7 and 462.2 ps), and
+  605.4 ps and 425.3 ps for the grade (1.4: 600.4 and 425.2 ps).
+* Scan chain 4 of 1.5 at 1.485 GHz and chain 13 of the grade end with the
+  new flip-flop ``keep``, one flip-flop longer, and the chain's output is
+  no longer inverted against its input.
