@@ -57,6 +57,8 @@ run                                stage         WNS        TNS        hold     
 ``signoff --record`` 1.5 (23:04)   sign-off      +15.1 ps   0          +8.6 ps   \-        0    15,766 um2
 ``signoff`` 1.5 grade (23:49)      sign-off      failed     \-         \-        \-        \-   \-
 ``signoff`` 1.5 grade (00:46)      sign-off      +9.5 ps    0          +6.1 ps   \-        0    15,520 um2
+``make ci`` 1.5 (01:20)            route check   +10.3 ps   0          +8.7 ps   \-        0    \-
+``make ci`` 1.5 grade (01:20)      route check   +13.8 ps   0          +6.1 ps   \-        0    \-
 =================================  ============  =========  =========  ========  ========  ===  ==========
 
 The runs A to P of ``floorplan_congestion.rst`` moved the run buffers
