@@ -394,11 +394,10 @@ reset* and *Ring reset*.
 domain      entry                            exit                             first acceptance
 ==========  ===============================  ===============================  ==================================
 core        ``core_rst_n`` low, the core     ``core_rst_n`` high, the core    ``npu_ready`` rises on the third
-            in reset from the second         out of reset from the second     edge after the first that samples
-            ``core_clk`` edge that samples   edge that samples it high        ``core_rst_n`` high (the fourth if
-            it low                                                            the rise resolves late), and a
-                                                                              beat with ``npu_sof`` is taken on
-                                                                              the next
+            in reset from the second         out of reset from the second     edge that samples ``core_rst_n``
+            ``core_clk`` edge that samples   edge that samples it high        high (the fourth if the rise
+            it low                                                            resolves late), and a beat with
+                                                                              ``npu_sof`` is taken on the next
 ring        ``ring_rst_n`` low at a          ``ring_rst_n`` high at a         a command is taken on the first
             ``ring_clk`` edge                ``ring_clk`` edge                edge with ``ring_rst_n`` high
 ==========  ===============================  ===============================  ==================================
@@ -417,14 +416,13 @@ leaves both chains an edge in common. The SoC must keep glitches and pulses shor
 ``core_rst_n`` (filter or stretch them): a short pulse that only the
 logic's chain resolves resets the free-clock registers and leaves the
 configuration, egress and state machines of an idle core as they were
-(``make reset-sync``, test ``short_pulse_logic_only``). While the core is
-in reset ``npu_ready`` and ``det_valid`` are low, and the first record after
-it has ``first`` set. A
-core reset leaves the ring as it was, and a ring reset leaves the staging and
-active configuration as they were. In the four-state reset simulation
-(``runs/reset_check_det_last.rst``) the bench raises ``core_rst_n`` after
-core edge 8, the first edge that samples it high is edge 9, and
-``npu_ready`` rises on edge 12, the third after it.
+(``make reset-sync``, test ``short_pulse_logic_only``). ``npu_ready`` and
+``det_valid`` fall on the edge after the core enters reset, and the first
+record after the reset has ``first`` set. A core reset leaves the ring as it
+was, and a ring reset leaves the staging and active configuration as they
+were. In the four-state reset simulation (``runs/reset_check_det_last.rst``)
+the bench raises ``core_rst_n`` after core edge 8, and ``npu_ready`` rises
+on edge 11, the third edge that samples it high.
 
 Scan
 ----

@@ -76,8 +76,9 @@ and ``ceil(anchors/4)`` beats. Lanes whose anchor number is at or above
 Frames
 ~~~~~~
 
-* ``npu_ready`` is high while the block is idle and out of reset, and on
-  every cycle of a frame, so a frame never sees back-pressure.
+* ``npu_ready`` is high while the block is idle, from the edge after the
+  core leaves reset (*Core reset*), and on every cycle of a frame, so a
+  frame never sees back-pressure.
 * A frame starts with an accepted beat that has ``npu_sof`` high while no
   frame is open, and ends with the accepted beat that has ``npu_eof``
   high. One beat may carry both marks.
@@ -364,9 +365,9 @@ Core reset
 ``core_rst_n`` is asynchronous at the port. It is synchronized to
 ``core_clk`` by two flip-flops, so the core enters reset on the second
 edge that samples it low and leaves it on the second edge that samples it
-high, or one edge later where the first stage resolves late. While the
-core is in reset, ``npu_ready`` and ``det_valid`` are
-low. A core reset alone:
+high, or one edge later where the first stage resolves late.
+``npu_ready`` and ``det_valid`` fall on the edge after the core enters
+reset. A core reset alone:
 
 * drops the frame in flight and empties the egress FIFO without sending
   a summary,
@@ -382,10 +383,10 @@ the handshake the reset begins, also when the ring lowers ``req`` during
 the reset on an ``ack`` that the reset has since cleared. A reset that
 begins after ``req`` has fallen gives the reset values.
 
-``npu_ready`` rises on the third ``core_clk`` edge after the first edge
-that samples ``core_rst_n`` high (the fourth if the synchronizer resolves
-the rise late), whether or not ``npu_valid`` is high, and a beat with
-``npu_sof`` is taken on the next edge. The first record after a core reset
+``npu_ready`` rises on the edge after the core leaves reset, the third
+edge that samples ``core_rst_n`` high (the fourth if the synchronizer
+resolves the rise late), whether or not ``npu_valid`` is high, and a beat
+with ``npu_sof`` is taken on the next edge. The first record after a core reset
 has ``first`` set.
 
 ``core_rst_n`` must stay low for at least two ``core_clk`` periods

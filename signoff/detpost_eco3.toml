@@ -1,7 +1,8 @@
-# Release 1.2: class-agnostic suppression, added by a functional ECO on the
-# routed layout of release 1.1 (runs/eco2_any_class.rst). The limits are the
-# locked ones of detpost, unchanged. RTL, constraints, model and bench are
-# those of the patched copy that make builds under build/eco3/src.
+# Release 1.5 at 1.485 GHz: the core reset keeps a pending configuration
+# transfer, mended by a functional ECO on the routed layout of release 1.2
+# (runs/ring_reset_1.5.rst). The limits are the locked ones of detpost,
+# unchanged. RTL, constraints, model and bench are those of release 1.2's
+# copy with the mend, which make builds under build/eco3/src.
 include = ["signoff/detpost.limits.toml", "signoff/detpost.common.toml"]
 name = "detpost_eco3"
 design = "build/eco3/src/design.json"
